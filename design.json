@@ -17,6 +17,7 @@
     "rtl/brick_fill.sv",
     "rtl/bank_read.sv",
     "rtl/corner_gather.sv",
+    "rtl/read_buffer.sv",
     "rtl/voxel_fetch.sv",
     "rtl/interpolator.sv",
     "rtl/residual_jacobian.sv",
@@ -34,25 +35,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "clk_noc", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "clk_noc",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "waiuku_icp_tb",
-    "files": ["tb/waiuku_icp_tb.sv"],
+    "files": [
+      "tb/waiuku_icp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/waiuku_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_points_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_points_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

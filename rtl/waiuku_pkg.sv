@@ -33,7 +33,7 @@ package waiuku_pkg;
 
   // POSE AND PASS SETTINGS
   typedef struct packed {
-    logic [15:0]      sequence;
+    logic [15:0]      sequence_number;
     logic [4:0]       j_shift;
     logic [23:0]      lever_limit;
     logic [19:0]      max_residual;
@@ -67,7 +67,7 @@ package waiuku_pkg;
 
   // SETTINGS THAT FOLLOW A PASS DOWNSTREAM
   typedef struct packed {
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [4:0]  j_shift;
     logic [19:0] max_residual;
   } pass_settings_t;

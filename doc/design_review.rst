@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below is a case
+that was worked through the plan and failed. A second reading of the plan and
+the requirements later gave the cases S1 to S5. The last column names the
+bench run (``+test=NAME``) or flow run that covers each one; the runs table
+in ``runs/`` gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A directory write that removes a key lands while a walk for that key is
+       in flight. The walk re-inserts the old mapping into the recent-brick
+       table after the clear, the write completes at once, and a refilled
+       slot is then read under the old key. A fill beat still waiting behind
+       point reads can also land after the new mapping is visible.
+     - A directory command takes the SRAM port only between points, after the
+       walk in flight has inserted and every accepted fill beat is written.
+       The write and the table clear happen in one cycle, and the command
+       completes only when every older point has read the pool.
+     - bench ``directory``, checked against the model's per-point sums over
+       the allowed window
+   * - R2
+     - high
+     - At power-up a closed clock gate keeps the totals, the table's valid bits
+       and the fill counter at their random start through reset, so the first
+       pass is wrong.
+     - Every clock gate is held open while its unit is in reset, and the
+       reset synchronizers run on ungated clocks.
+     - sign-off gate simulation from random and all-ones starts; bench
+       ``core_reset``
+   * - R3
+     - high
+     - The fabric's internal reset outlasts ``rst_fab_n`` by a few cycles, so a
+       write in the first cycle after reset is acknowledged and lost. A NoC
+       stage in reset drops flits and credits.
+     - Transfers addressed during the internal reset get wait states. The
+       NoC stages have no reset and flush in two cycles.
+     - bench ``fab_reset``, ``core_reset`` and ``noc``
+   * - R4
+     - high
+     - Long lever arms and steep gradients overflow a 64-bit total in a long
+       pass.
+     - J and r are shifted by J_SHIFT and clamped to 22 bits, long lever arms
+       are rejected, a pass holds 2^20 points at full scale, and a clamp,
+       a saturated total or a longer pass sets OVERFLOW.
+     - bench ``fullscale``
+   * - R5
+     - high
+     - Passes sent back to back run on the old pose, and software cannot
+       tell which pose a pass used.
+     - At a pass head the transform waits for a fresh commit unless
+       KEEP_POSE is set, and the result carries the pose sequence number.
+     - bench ``passes``
+   * - R6
+     - medium
+     - Pipeline fill and the pass-end stall lower the whole-run rate below the
+       peak, and a four-key point that misses needs more cycles than its slot.
+     - Upstream units sustain a point every two cycles, a queue absorbs
+       multi-key points, and the rate is counted from the 500th to the
+       2,500th point.
+     - bench ``workload`` and the throughput goals of the limits
+   * - R7
+     - high
+     - No M6 or M7 strap fits between kept tracks with its spacing, and an
+       overlap check alone passes a strap that breaks the SoC route's spacing.
+     - M6 and M7 carry power only as minimum-width via landings, and the rule
+       check counts spacing to each kept track.
+     - rules script on the routed database, with a planted strap; sign-off
+       ``ir``
+   * - R8
+     - medium
+     - The stage budget left out skew and clock OCV, so a path at -50 ps with
+       ideal clocks misses by about 155 ps after the tree.
+     - The RTL is pipelined for about 800 ps at SS, and placed timing is
+       judged with 110 ps of setup uncertainty.
+     - placed timing at SS, recorded in ``runs/``
+   * - R9
+     - medium
+     - North and south port registers of ``clk_core`` can sit 70 ps apart within
+       the skew limit, which puts an interface 52 ps off its mean.
+     - Port registers are balanced to within 30 ps of their interface's mean
+       after the tree.
+     - sign-off ``clocks``; the project's skew script per interface
+   * - R10
+     - medium
+     - With the macro row centred, the south band holds more than half of the
+       cells in less than a third of the area.
+     - The row sits north of centre with an 18 um north band and a 38 um
+       south band.
+     - placement density and congestion maps, recorded in ``runs/``
+   * - R11
+     - medium
+     - A pass ends with ``res_ready`` low, a resolved point of the next pass
+       waits before the pool read, and a directory write then waits for it,
+       blocking every AHB write behind the crossing, CTRL included.
+     - Points between resolve and the pool read always finish into a buffer,
+       and CTRL has a path of its own.
+     - bench ``directory`` (write with ``res_ready`` low across a pass end)
+   * - S1
+     - high
+     - A fabric reset clears a directory write's index and data while the core
+       is still copying them, so a wrong entry can be written.
+     - Transfer payloads are held in registers that no reset changes, so an
+       abandoned transfer takes effect whole or not at all.
+     - bench ``reset_min`` (reset in each cycle of a transfer) and
+       ``fab_reset``
+   * - S2
+     - high
+     - With passes back to back, a new ORIGIN, MAX_RESIDUAL or J_SHIFT reaches
+       points of the previous pass still in the pipeline.
+     - Each point uses the settings of its pass's head. Downstream units take
+       a pass's settings when its head reaches them, and the transform takes
+       no further head until they have.
+     - bench ``passes`` (settings changed with each commit, one-point passes)
+   * - S3
+     - high
+     - After a core reset with KEEP_POSE set, points are transformed with a
+       cleared pose.
+     - After a core reset the transform waits for a commit whatever
+       KEEP_POSE says.
+     - bench ``core_reset``
+   * - S4
+     - medium
+     - A core reset inside a fill packet can leave the framing one packet out
+       of step for good.
+     - A beat that should be a header and is not is dropped on its own, until
+       a header arrives, and FILL_DROPPED counts it.
+     - bench ``fill`` and ``core_reset``
+   * - S5
+     - medium
+     - With ``res_ready`` low, a point held in resolve has no read-buffer place,
+       so a directory command waits on ``res_ready``.
+     - A point reserves its read-buffer place before it enters resolve.
+     - bench ``directory``

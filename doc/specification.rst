@@ -1,0 +1,250 @@
+Waiuku-ICP specification
+========================
+
+Waiuku-ICP is the point-to-surface registration engine of the headset SoC.
+It takes depth points, maps each one into a voxel grid with the frame's pose,
+reads the eight voxels around it from a brick pool, interpolates the signed
+distance and its gradient there, and accumulates the 6x6 normal equations of
+point-to-plane ICP. The SoC solves the system after each pass and commits the
+next pose. The block also carries the NoC's camera-to-cache link across the
+die without decoding it.
+
+The block is one flat level, ``waiuku_icp``, in ASAP7. The core closes at
+1.0 GHz at SS (0.63 V, 100 C). What is seen at the ports and registers,
+including the exact arithmetic, is in the interface note (Waiuku-ICP
+interface). This note gives the structure, the clocking, the floorplan and the
+budgets, with the main sizes derived.
+
+Data flow
+---------
+
+Every unit below runs on ``clk_core``. Points enter in the north, results
+leave in the south, and the brick pool sits in a row of macros between them.
+
+============================ ===============================================
+Unit                         Function
+============================ ===============================================
+point input                  skid buffer on ``pt_*`` beside the north pins
+pose transform               p' = R p + T, voxel index, fraction and lever arm
+pose-per-pass sequencing     pending and active pose, head handshake
+brick resolve                distinct brick keys, recent-brick table
+directory walk               DIR0 head, DIR1 chain, one step a cycle
+point queue                  absorbs points with several keys
+bank read                    per-bank address, SRAM read, lane select
+corner gather                un-permute by parity, corner registers
+read buffer                  one place reserved per point before resolve
+interpolator                 trilinear distance and gradient
+residual and Jacobian        lever-arm cross product, shift and clamp
+accumulator                  N MAC columns, 28 totals, counts and flags
+result output                30 beats per pass
+brick fill                   header check, 64 beats into the banks
+AHB-Lite slave, registers    ``clk_fab``, shadow copies and counters
+crossings                    four-phase fab/core transfers, CTRL path
+NoC pass-through             two stages each way on ``clk_noc``
+============================ ===============================================
+
+A point costs 28/N cycles in the accumulator, where N is ``MAC_COLUMNS``.
+Every unit upstream sustains a point every two cycles when its bricks hit in
+the recent-brick table, so the MAC columns set the rate and the queue after
+resolve absorbs points that need two to eight look-ups. A point with eight
+keys that all miss spends about 8 walks of one to three steps each in
+resolve, which the queue covers for a few such points in a row.
+
+Point path
+~~~~~~~~~~
+
+The transform takes at most one point every two cycles and shares nothing
+over more than two cycles. Its nine multiplications are 16 x 20 bits and
+each one is split over two pipeline stages. A point whose voxel index is out
+of range or whose lever arm is too long is marked as rejected and flows on
+without a look-up, so the result counts it.
+
+Resolve handles one brick key a cycle. A hit in the 16-entry table costs one
+cycle. A miss starts a directory walk, which reads DIR0 at the hash and then
+follows DIR1 one entry a cycle. The compare logic sits at the directory
+macros' pins because a step is a macro read, a 39-bit compare and a next
+pointer select in one cycle.
+
+From the corner address register the pool read takes four cycles: the
+per-bank address registers beside each bank, the macro read, the lane-select
+register beside each bank, and the corner registers at the interpolator after
+the un-permute. The eight corners of a point always fall into eight different
+banks, so one point reads all banks in one cycle. A fill beat waits for a
+cycle without a point read.
+
+Accumulator
+~~~~~~~~~~~
+
+The 28 products are issued N a cycle by a sequencer that runs across point
+boundaries. Each column multiplies two 22-bit signed values in two stages and
+the total's saturating 64-bit add takes a third. After the last point of a
+pass the result output sends 30 beats, and the MAC stage stalls until the
+totals are cleared, which costs about 30 cycles a pass.
+
+Clocks and resets
+-----------------
+
+=========== ========= ======== ===============================================
+Clock       Frequency Domain   Contents
+=========== ========= ======== ===============================================
+clk_core    1.0 GHz   core     point path, pool, accumulator, fill, results
+clk_fab     400 MHz   fabric   AHB-Lite slave, registers, crossing sources
+clk_noc     1.0 GHz   NoC      two pass-through stages each way
+=========== ========= ======== ===============================================
+
+The three clocks are asynchronous to each other. The fabric and the core
+exchange commits, directory commands, CTRL and status over four-phase
+request/acknowledge transfers whose payload sits in registers without reset
+in the source domain. Only the request and acknowledge cross through
+two-flop synchronizers, and the payload is sampled one or more destination
+cycles after the synchronized request, so the payload paths are bounded by a
+maximum delay of one destination period instead of being timed as
+synchronous paths.
+
+Each reset port feeds a two-flop synchronizer on the ungated clock of its own
+domain, and the result is applied synchronously to every register of the
+domain. ASAP7 has no scan flop with an asynchronous reset, which is why the
+reset is synchronous. Every clock gate is held open while its unit is in
+reset, so the reset reaches registers behind gates. In test mode the reset
+ports act directly.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must cover its own synchronizer, the other domain's view of it and
+the handshakes that it abandons. The slowest path is a core reset seen from
+the fabric: 2 core cycles to enter the core, then 2 to 3 fabric cycles
+(7.5 ns) for the fabric to see it, then one fabric cycle to drop a pending
+request and 2 to 3 core cycles for that to return. That is about 6 fabric
+cycles. We set the minimum at 16 cycles of ``clk_fab`` (40 ns) for both
+resets, which leaves more than a factor of two.
+
+Scan and test
+~~~~~~~~~~~~~
+
+Every flop is a scan flop (SDFH) on a chain inside one clock domain, with at
+most 360 flops a chain, so an ECO can add flops under the tester's limit of
+400. Chains are stitched by placement. Clock gates take ``scan_en`` on their
+test enable. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and all
+three clocks run at 100 MHz.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with its long side east-west, sized for 48%
+starting utilization (synthesized cells plus macros over the core area). The
+macros take 12,640 um2: eight ``fakeram_256x128`` of 16.72 x 84.00 um and
+two ``fakeram_256x64`` of 16.72 x 42.00 um. With about 6,000 um2 of
+synthesized cells the core is (12,640 + 6,000) / 0.48 = 38,800 um2, so
+278 x 139 um. The outline is fixed at RTL freeze from the synthesized area.
+
+Macro row
+~~~~~~~~~
+
+The ten macros stand upright with their pins (M4, on one long edge) facing a
+shared channel. They form one row in the order B0 B1 B2 B3, then D0 over D1
+in one column, then B4 B5 B6 B7. Each pair faces across a channel that holds
+both banks' address and lane-select registers, and the directory walk and
+recent-brick table sit in the channel of the directory column. The row
+height is 84 um, the height of a bank.
+
+The row sits north of centre. The south band holds the corner gather,
+interpolator, Jacobian, MAC columns, result output and the AHB slave, more
+than half of the logic, so it gets about 38 um and the north band, which
+holds the point input, the transform and the fill input, about 18 um. The
+ends of the row are left free for the NoC stages and for standard cells.
+
+Pins
+~~~~
+
+=========== ===============================================================
+Edge        Pins
+=========== ===============================================================
+west        ``noc_flit_in``, ``noc_credit_out``
+east        ``noc_flit_out``, ``noc_credit_in``
+north       ``pt_*`` west of centre, ``fill_*`` east of centre
+south       ``res_*``, ``ahb_*``, clocks and resets near the centre, test
+=========== ===============================================================
+
+NoC bit i enters on the west edge and leaves on the east edge at the same
+height, so the link runs straight across: on M4 outside the macro row and on
+M6 over it. That order is the NoC-edge pin order of the hand-off.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails, M5 the straps, and M8 and M9 a mesh for power
+only, with the block's supply pins on M9. M6 and M7 allow widths of 0.032,
+0.16 and 0.288 um, and the space between two kept tracks is too narrow for a
+0.16 um strap with its spacing, so M6 and M7 carry power only as
+minimum-width landings of the stacked vias between M5 and M8. The drop limit
+is 3% of the supply on each rail, with each 256x128 macro at 4 mW and each
+256x64 at 2.5 mW.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- On M6 and M7, track k of the platform's grid, counted from 0 at the die
+  origin, is kept for top-level routes when k mod 5 is 4. The block's track
+  definition leaves these tracks out, and pins, power and clock wiring avoid
+  them. A shape violates the rule when it comes closer to a kept track's
+  centre line than half the minimum wire width plus the spacing that the
+  shape's width requires.
+- Clock trunks, from the root to the last buffer level above the leaf nets,
+  are routed on M6 and M7 only.
+- Every scan flop and every cell with five or more signal pins has one site of
+  padding on each side, set before each legalization.
+
+Budgets
+-------
+
+Core cycle
+~~~~~~~~~~
+
+At SS the 1,000 ps core cycle loses 30 ps to uncertainty, 80 ps to skew,
+about 25 ps to OCV on the unshared part of the clock tree and 5% of the data
+path to OCV. That leaves about 820 ps for clock-to-output, logic and setup,
+so the RTL is pipelined for about 800 ps at SS. The SRAMs have only a typical
+view and take a 10% derate, which puts their clock-to-output near 250 ps.
+
+A directory step is about 250 ps of macro read, 100 ps of key compare, 80 ps
+of select and wire and 55 ps of macro setup, so about 500 ps.
+
+Before the clock tree is built the flow adds the 80 ps skew allowance to the
+setup uncertainty, so placed timing is judged with 110 ps at 1 GHz. Placed
+timing at SS on that basis must be within 5% of the period (WNS above
+-50 ps) before routing starts.
+
+Ports
+~~~~~
+
+============ ========== ===============================================
+Interface    Outside    Inside, at 1 GHz
+============ ========== ===============================================
+points       400 ps     600 ps less uncertainty for the skid buffer
+brick fill   500 ps     500 ps to the fill header check
+results      450 ps     550 ps from the result register
+AHB-Lite     1,100 ps   1,400 ps at 400 MHz
+NoC          500 ps     500 ps to the first stage, from the second
+============ ========== ===============================================
+
+Port registers are balanced after the clock tree to within 30 ps of their
+interface's mean arrival, because the ``pt_`` and ``fill_`` registers sit in
+the north, the ``res_`` registers in the south and the two NoC stage columns
+at opposite ends of the die.
+
+Size
+~~~~
+
+The plan put the block near 49,000 cells before scan, tree and repair at
+N = 7. The measured count per unit and the chosen N are recorded in the runs
+table.
+
+Vt
+~~
+
+Flops and clock buffers are LVT. RVT and SLVT serve for repair, with SLVT at
+most 35% of the cells.
