@@ -74,7 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=commits",
+      "+test=directory",
+      "+test=arithmetic",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=reset_sweep",
+      "+test=noc",
+      "+test=fill_misframe",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
