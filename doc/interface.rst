@@ -389,8 +389,11 @@ from DIR_DATA_LO and DIR_DATA_HI.
 A command is ordered with the points. There is one point in the stream at
 which it takes effect: every earlier point has finished all its brick
 look-ups and its pool read with the old directory, and every later point uses
-the new one. That point lies between the points taken at ``pt_*`` when
-DIR_CMD was written and when busy returns to 0. A write also waits for every
+the new one. The boundary is drawn where points enter brick resolve, and
+up to eight points taken at ``pt_*`` can still be in the point input and the
+transform at that time. So the point lies between the point taken eight
+before the last one taken when DIR_CMD was written, and the last one taken
+when busy returns to 0. A write also waits for every
 fill beat accepted before it to be written to the pool. So when busy returns
 to 0 after a write, no point in flight can still read the slot that the old
 entry named, and software can refill it. A command never waits for

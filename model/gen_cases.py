@@ -6,6 +6,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import waiuku_model as wm  # noqa: E402
 
+# Points that can sit in the point input and the transform, ahead of brick resolve
+FRONT_POINTS = 8
+
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # PROGRAM OPERATIONS
@@ -266,7 +269,8 @@ class Case:
     def dir_write(self, table, index, entry):
         self.emit(op(OP_DIR_WRITE, (table << 8) | index), entry)
         self.directory.write(table, index, entry)
-        self._new_world(self.accepted, self.gate, self.dir_writes)
+        settled = self.accepted if self.quiet() else max(0, self.accepted - FRONT_POINTS)
+        self._new_world(settled, self.gate, self.dir_writes)
         self.dir_writes += 1
 
     def race_dir_write(self, table, index, entry):

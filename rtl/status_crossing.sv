@@ -14,6 +14,7 @@ module status_crossing (
   input  logic        fill_drop_event,
 
   // FABRIC SIDE
+  input  logic        core_in_reset,     // synchronized to clk_fab
   output logic        fab_pose_loaded,
   output logic [15:0] fab_pass_count,
   output logic [15:0] fab_walk_errors,
@@ -152,13 +153,15 @@ module status_crossing (
 
   clock_gate u_gate_mirror (
     .clk         (clk_fab),
-    .enable      (take | reset_fab),
+    .enable      (take | reset_fab | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (mirror_clk)
   );
 
+  // A core reset clears the pose and the core counters, so the mirror follows
+  // at once instead of waiting for the first snapshot after the reset.
   always_ff @(posedge mirror_clk) begin
-    if (reset_fab) begin
+    if (reset_fab | core_in_reset) begin
       fab_pose_loaded  <= 1'b0;
       fab_pass_count   <= '0;
       fab_walk_errors  <= '0;

@@ -264,6 +264,7 @@ module waiuku_icp
     .overflow_event       (overflow_event),
     .walk_error_event     (walk_error_event),
     .fill_drop_event      (fill_drop_event),
+    .core_in_reset        (core_in_reset),
     .fab_pose_loaded      (fab_pose_loaded),
     .fab_pass_count       (fab_pass_count),
     .fab_walk_errors      (fab_walk_errors),

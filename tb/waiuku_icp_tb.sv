@@ -50,6 +50,7 @@ module waiuku_icp_tb;
   localparam int MAX_WINDOWS = 256;
   localparam int MAX_WINDOW_SPAN = 1024;
   localparam int MAX_TRANSFERS = 16;
+  localparam int FRONT_POINTS = 8;         // points ahead of brick resolve at a directory command
   localparam int RESET_LAG = 8;            // core cycles for a port to show a core reset
   localparam int FAB_SETTLE = 24;          // fab cycles of internal reset after rst_fab_n rises
   localparam int CORE_SETTLE_FAB = 40;     // fab cycles in which COMMIT may still see CORE_RESET
@@ -940,7 +941,7 @@ module waiuku_icp_tb;
     if (okay) write_okay(REG_DIR_DATA_LO, entry[31:0], okay);
     if (okay) write_okay(REG_DIR_DATA_HI, entry[63:32], okay);
     if (okay) write_okay(REG_DIR_CMD, 32'd2, okay);
-    window_low[window] = xf_points[0];
+    window_low[window] = xf_points[0] < FRONT_POINTS ? 0 : xf_points[0] - FRONT_POINTS;
     if (!okay && !tolerate) fail("directory write refused");
     if (okay) wait_directory(tolerate, okay);
     window_high[window] = pt_next;
