@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/point_input.sv",
     "rtl/pose_transform.sv",
     "rtl/point_front.sv",

@@ -41,6 +41,7 @@ module mac_accumulator
   };
 
   typedef enum logic [1:0] {
+    CLEAR,
     ISSUE,
     ALIGN,
     WAIT
@@ -49,7 +50,8 @@ module mac_accumulator
   // SEQUENCER
   // Every group of N products moves position on by N, whether or not all
   // columns are used. At a pass end, empty groups follow until position is
-  // back at 0, so the totals stand in order for the result.
+  // back at 0, so the totals stand in order for the result. After a reset
+  // the ring turns with zeros fed in until every total has been cleared.
   sequencer_state_t   state;
   logic [4:0]         position;        // total taken by column 0
   logic               current_valid;
@@ -71,6 +73,10 @@ module mac_accumulator
   logic [4:0] position_after;
   logic       group_end;
   logic       group_valid;
+  logic       clear_turn;       // ring turns by N with zeros fed in
+  logic       clear_end;
+  logic [2:0] output_slot;      // ring entry of the next result beat
+  logic       output_turn;
 
   always_comb begin
     if (!current_valid) begin
@@ -94,7 +100,21 @@ module mac_accumulator
       position_step = position + 5'(COLUMNS);
     end
 
-    if (state == ALIGN) begin
+    output_turn = total_shift & ((output_slot == 3'(COLUMNS - 1)) | (5'(output_slot) == 5'(PRODUCTS - 1) - position));
+    clear_turn = (state == CLEAR) | output_turn;
+    clear_end = position >= 5'(PRODUCTS - COLUMNS);
+
+    if (state == CLEAR) begin
+      rotate = 1'b0;
+      finish = 1'b0;
+      position_after = position_step;
+      group_end = 1'b0;
+    end else if (state == WAIT) begin
+      rotate = 1'b0;
+      finish = 1'b0;
+      position_after = output_turn ? position_step : position;
+      group_end = 1'b0;
+    end else if (state == ALIGN) begin
       rotate = 1'b1;
       finish = 1'b0;
       position_after = position_step;
@@ -112,14 +132,25 @@ module mac_accumulator
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= ISSUE;
+      state <= CLEAR;
       position <= 5'd0;
+      output_slot <= 3'd0;
       current_valid <= 1'b0;
       current_last <= 1'b0;
       current_remaining <= 5'd0;
     end else begin
       position <= position_after;
+      if (output_turn) begin
+        output_slot <= 3'd0;
+      end else if (total_shift) begin
+        output_slot <= output_slot + 3'd1;
+      end
       case (state)
+        CLEAR: begin
+          if (clear_end) begin
+            state <= ISSUE;
+          end
+        end
         ISSUE: begin
           if (finish) begin
             state <= group_end ? WAIT : ALIGN;
@@ -198,33 +229,34 @@ module mac_accumulator
   end
 
   // OPERAND SELECT
+  // An unused column multiplies by zero, so it adds nothing.
   logic               issue_valid;
   logic               issue_rotate;
   logic               issue_end;
-  logic               issue_used [COLUMNS];
   logic signed [21:0] issue_a [COLUMNS];
   logic signed [21:0] issue_b [COLUMNS];
   logic               issue_clk;
 
   logic signed [21:0] select_a [COLUMNS];
   logic signed [21:0] select_b [COLUMNS];
-  logic               select_used [COLUMNS];
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       logic [5:0] slot;
       logic [4:0] index;
-      logic       from_current;
+      logic       used;
       slot = 6'(position) + 6'(c);
       index = (slot >= 6'(PRODUCTS)) ? 5'(slot - 6'(PRODUCTS)) : 5'(slot);
-      from_current = 5'(c) < current_count;
-      select_used[c] = (state == ISSUE) & (5'(c) < current_count + next_count);
-      if (from_current) begin
+      used = (state == ISSUE) & (5'(c) < current_count + next_count);
+      if (5'(c) < current_count) begin
         select_a[c] = current_value[OPERAND_A[index]];
         select_b[c] = current_value[OPERAND_B[index]];
       end else begin
         select_a[c] = in_value[OPERAND_A[index]];
         select_b[c] = in_value[OPERAND_B[index]];
+      end
+      if (!used) begin
+        select_b[c] = '0;
       end
     end
   end
@@ -249,55 +281,36 @@ module mac_accumulator
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_used <= select_used;
     issue_a <= select_a;
     issue_b <= select_b;
   end
 
-  // PARTIAL PRODUCTS
-  // The second operand is split at bit 11. The halves are joined in the
-  // product stage.
-  logic               partial_valid;
-  logic               partial_rotate;
-  logic               partial_end;
-  logic               partial_used [COLUMNS];
-  logic signed [32:0] partial_low [COLUMNS];
-  logic signed [32:0] partial_high [COLUMNS];
-  logic               partial_clk;
+  // PRODUCTS IN CARRY-SAVE FORM
+  localparam int PRODUCT_BITS = 48;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_valid <= 1'b0;
-      partial_rotate <= 1'b0;
-      partial_end <= 1'b0;
-    end else begin
-      partial_valid <= issue_valid;
-      partial_rotate <= issue_rotate;
-      partial_end <= issue_end;
-    end
+  logic                    product_valid;
+  logic                    product_rotate;
+  logic                    product_end;
+  logic [PRODUCT_BITS-1:0] product_sum [COLUMNS];
+  logic [PRODUCT_BITS-1:0] product_carry [COLUMNS];
+  logic [PRODUCT_BITS-1:0] tree_sum [COLUMNS];
+  logic [PRODUCT_BITS-1:0] tree_carry [COLUMNS];
+  logic                    product_clk;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    carry_save_multiplier #(
+      .A_WIDTH (22),
+      .B_WIDTH (22),
+      .WIDTH   (PRODUCT_BITS)
+    ) u_multiplier (
+      .a      (issue_a[c]),
+      .b      (issue_b[c]),
+      .negate (1'b0),
+      .addend ('0),
+      .sum    (tree_sum[c]),
+      .carry  (tree_carry[c])
+    );
   end
-
-  clock_gate u_partial_gate (
-    .clk         (clk),
-    .enable      (issue_valid | reset),
-    .test_enable (scan_en),
-    .gated_clk   (partial_clk)
-  );
-
-  always_ff @(posedge partial_clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      partial_used[c] <= issue_used[c];
-      partial_low[c] <= 33'(issue_a[c] * signed'({1'b0, issue_b[c][10:0]}));
-      partial_high[c] <= 33'(issue_a[c] * signed'(issue_b[c][21:11]));
-    end
-  end
-
-  // PRODUCTS
-  logic               product_valid;
-  logic               product_rotate;
-  logic               product_end;
-  logic signed [43:0] product [COLUMNS];
-  logic               product_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -305,45 +318,52 @@ module mac_accumulator
       product_rotate <= 1'b0;
       product_end <= 1'b0;
     end else begin
-      product_valid <= partial_valid;
-      product_rotate <= partial_rotate;
-      product_end <= partial_end;
+      product_valid <= issue_valid;
+      product_rotate <= issue_rotate;
+      product_end <= issue_end;
     end
   end
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (partial_valid | reset),
+    .enable      (issue_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (partial_used[c]) begin
-        product[c] <= (44'(partial_high[c]) <<< 11) + 44'(partial_low[c]);
-      end else begin
-        product[c] <= '0;
-      end
-    end
+    product_sum <= tree_sum;
+    product_carry <= tree_carry;
   end
 
   // TOTALS
   // The totals form a ring that turns by N with every group, so column c
-  // always adds into position c. While the result is sent, the ring shifts
-  // by one per beat and fills with zeros, which also clears it.
+  // always adds into position c. The result is read from the first N
+  // entries, and the ring turns with zeros fed in once they have been sent,
+  // which also clears it.
   logic signed [63:0] total [PRODUCTS];
   logic signed [63:0] total_sum [COLUMNS];
   logic               column_saturated [COLUMNS];
   logic               total_clk;
 
+  // The product's final adder is folded into the total. The bias 2^48 of
+  // the carry-save pair is taken off by the ones above bit 47.
   always_comb begin
     saturated = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      logic signed [64:0] wide;
-      wide = 65'(total[c]) + 65'(product[c]);
+      logic [64:0] addend_a;
+      logic [64:0] addend_b;
+      logic [64:0] addend_c;
+      logic [64:0] wide;
+      addend_a = 65'(total[c]);
+      addend_b = 65'(product_sum[c]);
+      addend_c = {{(65 - PRODUCT_BITS){1'b1}}, product_carry[c]};
+      wide = (addend_a ^ addend_b ^ addend_c)
+           + (((addend_a & addend_b) | (addend_a & addend_c) | (addend_b & addend_c)) << 1);
       column_saturated[c] = wide[64] != wide[63];
-      if (!column_saturated[c]) begin
+      if (clear_turn) begin
+        total_sum[c] = '0;
+      end else if (!column_saturated[c]) begin
         total_sum[c] = wide[63:0];
       end else if (wide[64]) begin
         total_sum[c] = {1'b1, 63'd0};
@@ -356,26 +376,23 @@ module mac_accumulator
 
   clock_gate u_total_gate (
     .clk         (clk),
-    .enable      ((product_valid & product_rotate) | total_shift | reset),
+    .enable      ((product_valid & product_rotate) | clear_turn | reset),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 
+  // The ring flops have an inverting output, so the totals are stored
+  // inverted in every other block of N entries. Each move then takes the
+  // flop output as it is and needs no inverter. Entries 0 to N-1 hold true
+  // values.
   always_ff @(posedge total_clk) begin
-    if (reset) begin
-      for (int i = 0; i < PRODUCTS; i++) begin
-        total[i] <= '0;
-      end
-    end else if (total_shift) begin
-      for (int i = 0; i < PRODUCTS - 1; i++) begin
-        total[i] <= total[i+1];
-      end
-      total[PRODUCTS-1] <= '0;
-    end else begin
-      for (int i = 0; i < PRODUCTS - COLUMNS; i++) begin
-        total[i] <= total[i+COLUMNS];
-      end
-      for (int c = 0; c < COLUMNS; c++) begin
+    for (int i = 0; i < PRODUCTS - COLUMNS; i++) begin
+      total[i] <= ~total[i+COLUMNS];
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (((PRODUCTS - COLUMNS + c) / COLUMNS) % 2 == 1) begin
+        total[PRODUCTS-COLUMNS+c] <= ~total_sum[c];
+      end else begin
         total[PRODUCTS-COLUMNS+c] <= total_sum[c];
       end
     end
@@ -389,6 +406,6 @@ module mac_accumulator
     end
   end
 
-  assign total_first = total[0];
+  assign total_first = total[5'(output_slot)];
 
 endmodule

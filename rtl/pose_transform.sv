@@ -15,74 +15,84 @@ module pose_transform
   output voxel_point_t out_point
 );
 
-  localparam logic signed [30:0] V_MIN = -31'sd8388608;
-  localparam logic signed [30:0] V_MAX = 31'sd8388351;
-
-  logic advance;
+  localparam logic signed [28:0] V_MIN = -29'sd8388608;
+  localparam logic signed [28:0] V_MAX = 29'sd8388351;
+  localparam int SUM_BITS = 37;   // |R p + T| < 2^36
 
   // STAGE 0: POINT
-  logic                    stage0_valid;
-  logic                    stage0_first;
-  logic                    stage0_last;
-  logic signed [15:0]      stage0_coord [3];
-  logic                    stage0_clk;
+  // A point stays two cycles. Phase 0 forms s[0] and the first two terms
+  // of s[2], phase 1 forms s[1] and the rest of s[2], so five multipliers
+  // serve the nine products.
+  logic               valid0;
+  logic               phase;
+  logic               first0;
+  logic               last0;
+  logic signed [15:0] coord [3];
+  logic               stage0_clk;
 
-  // STAGE 1: PARTIAL SUMS
-  logic                    stage1_valid;
-  logic                    stage1_first;
-  logic                    stage1_last;
-  logic signed [33:0]      stage1_low [3];   // sum of p * R[9:0], plus T
-  logic signed [27:0]      stage1_high [3];  // sum of p * R[19:10]
-  logic                    stage1_clk;
+  // STAGE 1: SUMS IN CARRY-SAVE FORM
+  logic                valid1;
+  logic                first1;
+  logic                last1;
+  logic [SUM_BITS-1:0] sum_x0;     // s[0]
+  logic [SUM_BITS-1:0] carry_x0;
+  logic [SUM_BITS-1:0] sum_x1;     // s[1]
+  logic [SUM_BITS-1:0] carry_x1;
+  logic [SUM_BITS-1:0] sum_y;      // s[2], partial after phase 0
+  logic [SUM_BITS-1:0] carry_y;
+  logic                phase0_clk;
+  logic                phase1_clk;
+  logic                stage1_clk;
 
-  // STAGE 2: VOXEL COORDINATE AND LEVER
-  logic                    stage2_valid;
-  logic                    stage2_first;
-  logic                    stage2_last;
-  logic signed [30:0]      stage2_voxel [3];
-  logic signed [24:0]      stage2_lever [3];
-  logic                    stage2_clk;
-
-  // STAGE 3: OUTPUT
-  logic                    stage3_valid;
-  voxel_point_t            stage3_point;
-  logic                    stage3_clk;
+  // STAGE 2: OUTPUT
+  logic                valid2;
+  voxel_point_t        stage2_point;
+  logic                stage2_clk;
 
   // SETTINGS THAT FOLLOW THE HEAD
-  logic [2:0][23:0]        origin_copy;
-  logic [23:0]             limit_copy1;
-  logic [23:0]             limit_copy2;
-  logic                    copy1_clk;
-  logic                    copy2_clk;
+  logic [2:0][23:0]    origin_copy;
+  logic [23:0]         limit_copy;
+  logic                copy_clk;
 
+  logic move2;
+  logic free1;
+  logic step0;
   logic load0;
-  logic load1;
-  logic load2;
-  logic load3;
-  logic head_to_1;
-  logic head_to_2;
+  logic done0;
 
-  assign advance = !stage3_valid | out_ready;
-  assign in_ready = advance;
-  assign load0 = advance & in_valid;
-  assign load1 = advance & stage0_valid;
-  assign load2 = advance & stage1_valid;
-  assign load3 = advance & stage2_valid;
-  assign head_to_1 = load1 & stage0_first;
-  assign head_to_2 = load2 & stage1_first;
+  assign move2 = valid1 & (!valid2 | out_ready);
+  assign free1 = !valid1 | move2;
+  assign step0 = valid0 & free1;
+  assign done0 = step0 & phase;
+  assign in_ready = !valid0 | done0;
+  assign load0 = in_valid & in_ready;
 
   // VALID BITS
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage0_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-    end else if (advance) begin
-      stage0_valid <= in_valid;
-      stage1_valid <= stage0_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
+      valid0 <= 1'b0;
+      phase <= 1'b0;
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+    end else begin
+      if (load0) begin
+        valid0 <= 1'b1;
+      end else if (done0) begin
+        valid0 <= 1'b0;
+      end
+      if (step0) begin
+        phase <= !phase;
+      end
+      if (done0) begin
+        valid1 <= 1'b1;
+      end else if (move2) begin
+        valid1 <= 1'b0;
+      end
+      if (move2) begin
+        valid2 <= 1'b1;
+      end else if (out_ready) begin
+        valid2 <= 1'b0;
+      end
     end
   end
 
@@ -95,136 +105,173 @@ module pose_transform
   );
 
   always_ff @(posedge stage0_clk) begin
-    stage0_first <= in_first;
-    stage0_last <= in_data[48];
-    stage0_coord[0] <= in_data[15:0];
-    stage0_coord[1] <= in_data[31:16];
-    stage0_coord[2] <= in_data[47:32];
+    first0 <= in_first;
+    last0 <= in_data[48];
+    coord[0] <= in_data[15:0];
+    coord[1] <= in_data[31:16];
+    coord[2] <= in_data[47:32];
   end
 
-  // STAGE 1
-  // R is split at bit 10 so that each half multiplier and its sum fit one
-  // stage. The halves are joined in stage 2.
-  logic signed [33:0] low_sum [3];
-  logic signed [27:0] high_sum [3];
+  // PRODUCTS
+  logic [2:0][19:0]          x_rotation;
+  logic [2:0][15:0]          x_coord;
+  logic [1:0][SUM_BITS-1:0]  x_addend;
+  logic [SUM_BITS-1:0]       x_sum;
+  logic [SUM_BITS-1:0]       x_carry;
+  logic [1:0][19:0]          y_rotation;
+  logic [1:0][15:0]          y_coord;
+  logic [2:0][SUM_BITS-1:0]  y_addend;
+  logic [SUM_BITS-1:0]       y_sum;
+  logic [SUM_BITS-1:0]       y_carry;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      low_sum[i] = 34'(signed'(pose.translation[i]));
-      high_sum[i] = '0;
-      for (int j = 0; j < 3; j++) begin
-        low_sum[i] = low_sum[i] + 34'(stage0_coord[j] * signed'({1'b0, pose.rotation[3*i+j][9:0]}));
-        high_sum[i] = high_sum[i] + 28'(stage0_coord[j] * signed'(pose.rotation[3*i+j][19:10]));
-      end
+    for (int j = 0; j < 3; j++) begin
+      x_rotation[j] = phase ? pose.rotation[3+j] : pose.rotation[j];
+      x_coord[j] = coord[j];
     end
+    x_addend[0] = SUM_BITS'(signed'(phase ? pose.translation[1] : pose.translation[0]));
+    x_addend[1] = '0;
+
+    y_rotation[0] = phase ? pose.rotation[8] : pose.rotation[6];
+    y_rotation[1] = pose.rotation[7];
+    y_coord[0] = phase ? coord[2] : coord[0];
+    y_coord[1] = phase ? 16'd0 : coord[1];
+    y_addend[0] = phase ? sum_y : SUM_BITS'(signed'(pose.translation[2]));
+    y_addend[1] = phase ? carry_y : '0;
+    y_addend[2] = '0;
+  end
+
+  carry_save_multiplier #(
+    .A_WIDTH (20),
+    .B_WIDTH (16),
+    .WIDTH   (SUM_BITS),
+    .TERMS   (3),
+    .ADDENDS (1)
+  ) u_x_products (
+    .a      (x_rotation),
+    .b      (x_coord),
+    .negate (1'b0),
+    .addend (x_addend),
+    .sum    (x_sum),
+    .carry  (x_carry)
+  );
+
+  carry_save_multiplier #(
+    .A_WIDTH (20),
+    .B_WIDTH (16),
+    .WIDTH   (SUM_BITS),
+    .TERMS   (2),
+    .ADDENDS (2)
+  ) u_y_products (
+    .a      (y_rotation),
+    .b      (y_coord),
+    .negate (1'b0),
+    .addend (y_addend),
+    .sum    (y_sum),
+    .carry  (y_carry)
+  );
+
+  clock_gate u_phase0_gate (
+    .clk         (clk),
+    .enable      ((step0 & !phase) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (phase0_clk)
+  );
+
+  always_ff @(posedge phase0_clk) begin
+    sum_x0 <= x_sum;
+    carry_x0 <= x_carry;
+  end
+
+  clock_gate u_phase1_gate (
+    .clk         (clk),
+    .enable      (done0 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (phase1_clk)
+  );
+
+  always_ff @(posedge phase1_clk) begin
+    sum_x1 <= x_sum;
+    carry_x1 <= x_carry;
+    first1 <= first0;
+    last1 <= last0;
   end
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (load1 | reset),
+    .enable      (step0 | reset),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_first <= stage0_first;
-    stage1_last <= stage0_last;
-    stage1_low <= low_sum;
-    stage1_high <= high_sum;
+    sum_y <= y_sum;
+    carry_y <= y_carry;
   end
 
-  clock_gate u_copy1_gate (
+  clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (head_to_1 | reset),
+    .enable      ((done0 & first0) | reset),
     .test_enable (scan_en),
-    .gated_clk   (copy1_clk)
+    .gated_clk   (copy_clk)
   );
 
-  always_ff @(posedge copy1_clk) begin
+  always_ff @(posedge copy_clk) begin
     origin_copy <= pose.origin;
-    limit_copy1 <= pose.lever_limit;
+    limit_copy <= pose.lever_limit;
   end
 
-  // STAGE 2
-  logic signed [38:0] scaled [3];
-  logic signed [39:0] shifted_lever [3];
+  // STAGE 1: VOXEL COORDINATE, RANGE AND LEVER CHECKS
+  logic [SUM_BITS-1:0] total [3];
+  logic signed [28:0]  voxel [3];
+  logic signed [24:0]  lever [3];
+  voxel_point_t        next_point;
+  logic                range_error;
+  logic                lever_error;
 
   always_comb begin
+    total[0] = sum_x0 + carry_x0;
+    total[1] = sum_x1 + carry_x1;
+    total[2] = sum_y + carry_y;
+    range_error = 1'b0;
+    lever_error = 1'b0;
     for (int i = 0; i < 3; i++) begin
-      scaled[i] = (39'(stage1_high[i]) <<< 10) + 39'(stage1_low[i]);
-      shifted_lever[i] = 40'(scaled[i]) - (40'(signed'(origin_copy[i])) <<< 8);
+      voxel[i] = total[i][SUM_BITS-1:8];
+      lever[i] = 25'(voxel[i]) - 25'(signed'(origin_copy[i]));
+      if (voxel[i] < V_MIN || voxel[i] > V_MAX) begin
+        range_error = 1'b1;
+      end
+      if (26'(lever[i]) > signed'({2'b00, limit_copy})) begin
+        lever_error = 1'b1;
+      end
+      if (26'(lever[i]) + signed'({2'b00, limit_copy}) < 26'sd0) begin
+        lever_error = 1'b1;
+      end
+    end
+    next_point.first = first1;
+    next_point.last = last1;
+    next_point.range_error = range_error;
+    next_point.reject = range_error | lever_error;
+    for (int i = 0; i < 3; i++) begin
+      next_point.lever[i] = lever[i];
+      next_point.fraction[i] = voxel[i][7:0];
+      next_point.index[i] = voxel[i][23:8];
     end
   end
 
+  // STAGE 2
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (load2 | reset),
+    .enable      (move2 | reset),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_first <= stage1_first;
-    stage2_last <= stage1_last;
-    for (int i = 0; i < 3; i++) begin
-      stage2_voxel[i] <= scaled[i][38:8];
-      stage2_lever[i] <= shifted_lever[i][32:8];
-    end
+    stage2_point <= next_point;
   end
 
-  clock_gate u_copy2_gate (
-    .clk         (clk),
-    .enable      (head_to_2 | reset),
-    .test_enable (scan_en),
-    .gated_clk   (copy2_clk)
-  );
-
-  always_ff @(posedge copy2_clk) begin
-    limit_copy2 <= limit_copy1;
-  end
-
-  // STAGE 3: RANGE AND LEVER CHECKS
-  voxel_point_t next_point;
-  logic         range_error;
-  logic         lever_error;
-
-  always_comb begin
-    range_error = 1'b0;
-    lever_error = 1'b0;
-    for (int i = 0; i < 3; i++) begin
-      if (stage2_voxel[i] < V_MIN || stage2_voxel[i] > V_MAX) begin
-        range_error = 1'b1;
-      end
-      if (26'(stage2_lever[i]) > signed'({2'b00, limit_copy2})) begin
-        lever_error = 1'b1;
-      end
-      if (26'(stage2_lever[i]) + signed'({2'b00, limit_copy2}) < 26'sd0) begin
-        lever_error = 1'b1;
-      end
-    end
-    next_point.first = stage2_first;
-    next_point.last = stage2_last;
-    next_point.range_error = range_error;
-    next_point.reject = range_error | lever_error;
-    for (int i = 0; i < 3; i++) begin
-      next_point.lever[i] = stage2_lever[i];
-      next_point.fraction[i] = stage2_voxel[i][7:0];
-      next_point.index[i] = stage2_voxel[i][23:8];
-    end
-  end
-
-  clock_gate u_stage3_gate (
-    .clk         (clk),
-    .enable      (load3 | reset),
-    .test_enable (scan_en),
-    .gated_clk   (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
-    stage3_point <= next_point;
-  end
-
-  assign out_valid = stage3_valid;
-  assign out_point = stage3_point;
+  assign out_valid = valid2;
+  assign out_point = stage2_point;
 
 endmodule

@@ -29,8 +29,9 @@ module residual_jacobian
   output logic signed [21:0]      out_value [7]      // J0 to J5, then q
 );
 
-  localparam logic signed [38:0] CLAMP_HIGH = 39'sd2097151;
-  localparam logic signed [38:0] CLAMP_LOW = -39'sd2097151;
+  localparam logic signed [37:0] CLAMP_HIGH = 38'sd2097151;
+  localparam logic signed [37:0] CLAMP_LOW = -38'sd2097151;
+  localparam int CROSS_BITS = 46;
 
   typedef struct packed {
     logic        first;
@@ -42,35 +43,54 @@ module residual_jacobian
     logic [15:0] sequence_number;
   } tag_t;
 
-  logic advance;
-  logic load1;
-  logic load2;
-  logic load3;
+  // Each cross component takes one multiplier for two cycles: the first
+  // product in phase 0 and the negated second product in phase 1, summed in
+  // carry-save form. A point therefore enters every other cycle at most.
   logic valid1;
-  logic valid2;
+  logic phase;
+  logic valid2;                    // cross sums complete, waiting for stage 3
   logic valid3;
+  logic move3;
+  logic free2;
+  logic step1;
+  logic load1;
   logic stage1_clk;
+  logic cross_clk;
   logic stage2_clk;
   logic stage3_clk;
   logic settings_clk;
 
-  assign advance = !valid3 | out_ready;
-  assign in_ready = advance;
-  assign load1 = advance & in_valid;
-  assign load2 = advance & valid1;
-  assign load3 = advance & valid2;
+  assign move3 = valid2 & (!valid3 | out_ready);
+  assign free2 = !valid2 | move3;
+  assign step1 = valid1 & free2;
+  assign in_ready = !valid1 | (phase & free2);
+  assign load1 = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid1 <= 1'b0;
+      phase <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       settings_taken <= 1'b0;
     end else begin
-      if (advance) begin
-        valid1 <= in_valid;
-        valid2 <= valid1;
-        valid3 <= valid2;
+      if (load1) begin
+        valid1 <= 1'b1;
+      end else if (step1 & phase) begin
+        valid1 <= 1'b0;
+      end
+      if (step1) begin
+        phase <= !phase;
+      end
+      if (step1 & phase) begin
+        valid2 <= 1'b1;
+      end else if (move3) begin
+        valid2 <= 1'b0;
+      end
+      if (move3) begin
+        valid3 <= 1'b1;
+      end else if (out_ready) begin
+        valid3 <= 1'b0;
       end
       settings_taken <= load1 & in_first;
     end
@@ -94,29 +114,13 @@ module residual_jacobian
 
   assign settings = in_first ? head_settings : current_settings;
 
-  // STAGE 1: RESIDUAL CHECK AND CROSS PRODUCT HALVES
-  // Each lever arm is split at bit 13. The halves of l*g are summed per
-  // component here and joined in stage 2.
-  logic               residual_error;
-  logic signed [13:0] lever_low [3];
-  logic signed [11:0] lever_high [3];
-  logic signed [34:0] cross_low [3];
-  logic signed [33:0] cross_high [3];
-  tag_t               tag_in;
+  // STAGE 1: RESIDUAL CHECK AND OPERANDS
+  logic residual_error;
+  tag_t tag_in;
 
   always_comb begin
     residual_error = (21'(in_distance) > signed'({1'b0, settings.max_residual}))
                    | (21'(in_distance) < -signed'({1'b0, settings.max_residual}));
-    for (int i = 0; i < 3; i++) begin
-      lever_low[i] = signed'({1'b0, in_lever[i][12:0]});
-      lever_high[i] = in_lever[i][24:13];
-    end
-    for (int n = 0; n < 3; n++) begin
-      cross_low[n] = 35'(lever_low[(n+1)%3] * in_gradient[(n+2)%3])
-                   - 35'(lever_low[(n+2)%3] * in_gradient[(n+1)%3]);
-      cross_high[n] = 34'(lever_high[(n+1)%3] * in_gradient[(n+2)%3])
-                    - 34'(lever_high[(n+2)%3] * in_gradient[(n+1)%3]);
-    end
     tag_in.first = in_first;
     tag_in.last = in_last;
     tag_in.range_error = in_range_error;
@@ -127,8 +131,7 @@ module residual_jacobian
   end
 
   tag_t               tag1;
-  logic signed [34:0] s1_low [3];
-  logic signed [33:0] s1_high [3];
+  logic signed [24:0] s1_lever [3];
   logic signed [19:0] s1_distance;
   logic signed [20:0] s1_gradient [3];
 
@@ -141,52 +144,98 @@ module residual_jacobian
 
   always_ff @(posedge stage1_clk) begin
     tag1 <= tag_in;
-    s1_low <= cross_low;
-    s1_high <= cross_high;
+    for (int i = 0; i < 3; i++) begin
+      s1_lever[i] <= in_lever[i];
+    end
     s1_distance <= in_distance;
     s1_gradient <= in_gradient;
   end
 
-  // STAGE 2: CROSS PRODUCT
-  logic signed [46:0] cross_sum [3];
+  // CROSS PRODUCT
+  // e[n] = l[n+1] * g[n+2] - l[n+2] * g[n+1], indices modulo 3
+  logic [CROSS_BITS-1:0] cross_sum [3];
+  logic [CROSS_BITS-1:0] cross_carry [3];
+  logic [CROSS_BITS-1:0] next_sum [3];
+  logic [CROSS_BITS-1:0] next_carry [3];
 
-  always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      cross_sum[n] = (47'(s1_high[n]) <<< 13) + 47'(s1_low[n]);
-    end
+  for (genvar n = 0; n < 3; n++) begin : g_cross
+    logic signed [24:0]    lever;
+    logic signed [20:0]    gradient;
+    logic [CROSS_BITS-1:0] product_sum;
+    logic [CROSS_BITS-1:0] product_carry;
+    logic [CROSS_BITS-1:0] kept_sum;
+    logic [CROSS_BITS-1:0] kept_carry;
+    logic [CROSS_BITS-1:0] partial_sum;
+    logic [CROSS_BITS-1:0] partial_carry;
+
+    assign lever = phase ? s1_lever[(n+2)%3] : s1_lever[(n+1)%3];
+    assign gradient = phase ? s1_gradient[(n+1)%3] : s1_gradient[(n+2)%3];
+
+    carry_save_multiplier #(
+      .A_WIDTH (25),
+      .B_WIDTH (21),
+      .WIDTH   (CROSS_BITS)
+    ) u_multiplier (
+      .a      (lever),
+      .b      (gradient),
+      .negate (phase),
+      .addend ('0),
+      .sum    (product_sum),
+      .carry  (product_carry)
+    );
+
+    // Phase 1 adds the pair kept from phase 0. The sums are modulo
+    // 2^CROSS_BITS, which holds e exactly.
+    assign kept_sum = phase ? cross_sum[n] : '0;
+    assign kept_carry = phase ? cross_carry[n] : '0;
+    assign partial_sum = product_sum ^ product_carry ^ kept_sum;
+    assign partial_carry = ((product_sum & product_carry) | (product_sum & kept_sum) | (product_carry & kept_sum)) << 1;
+    assign next_sum[n] = partial_sum ^ partial_carry ^ kept_carry;
+    assign next_carry[n] = ((partial_sum & partial_carry) | (partial_sum & kept_carry) | (partial_carry & kept_carry)) << 1;
   end
 
+  clock_gate u_cross_gate (
+    .clk         (clk),
+    .enable      (step1 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    cross_sum <= next_sum;
+    cross_carry <= next_carry;
+  end
+
+  // STAGE 2: GRADIENT, RESIDUAL AND TAG OF THE FINISHED POINT
   tag_t               tag2;
-  logic signed [38:0] s2_cross [3];
   logic signed [19:0] s2_distance;
   logic signed [20:0] s2_gradient [3];
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (load2 | reset),
+    .enable      ((step1 & phase) | reset),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );
 
   always_ff @(posedge stage2_clk) begin
     tag2 <= tag1;
-    for (int n = 0; n < 3; n++) begin
-      s2_cross[n] <= cross_sum[n][46:8];
-    end
     s2_distance <= s1_distance;
     s2_gradient <= s1_gradient;
   end
 
-  // STAGE 3: SCALE AND CLAMP
+  // STAGE 3: FINAL ADD, SCALE AND CLAMP
   // Gradient and residual fit 21 bits, so only the cross products can clamp.
-  logic signed [38:0] scaled_cross [3];
-  logic signed [21:0] value [7];
-  logic               clamped;
+  logic signed [CROSS_BITS-1:0] cross_value [3];
+  logic signed [37:0]           scaled_cross [3];
+  logic signed [21:0]           value [7];
+  logic                         clamped;
 
   always_comb begin
     clamped = 1'b0;
     for (int n = 0; n < 3; n++) begin
-      scaled_cross[n] = s2_cross[n] >>> tag2.j_shift;
+      cross_value[n] = cross_sum[n] + cross_carry[n];
+      scaled_cross[n] = 38'(cross_value[n] >>> (tag2.j_shift + 6'd8));
       if (scaled_cross[n] > CLAMP_HIGH) begin
         value[n] = 22'(CLAMP_HIGH);
         clamped = 1'b1;
@@ -207,7 +256,7 @@ module residual_jacobian
 
   clock_gate u_stage3_gate (
     .clk         (clk),
-    .enable      (load3 | reset),
+    .enable      (move3 | reset),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
   );

@@ -2,7 +2,7 @@
 package waiuku_pkg;
 
   // ACCUMULATOR
-  localparam int MAC_COLUMNS = 7;
+  localparam int MAC_COLUMNS = 4;
 
   // SCAN CHAINS
   localparam int SCAN_CHAINS_CORE = 20;
