@@ -20,9 +20,9 @@ module interpolator
   output logic signed [20:0]      out_gradient [3]
 );
 
-  // Each weighted sum along an axis is 256*A + f*(B - A), which equals
-  // (256 - f)*A + f*B. The 8-bit f is split into nibbles: the two partial
-  // products are registered and added in the next stage.
+  // The sums are taken as lerps 256*A + f*(B - A) along x, then y, then z.
+  // Each stage takes two cycles and uses its multipliers in both. Results of
+  // phase 0 are held until the stage moves on in phase 1.
 
   typedef struct packed {
     logic             first;
@@ -33,54 +33,107 @@ module interpolator
     logic [2:0][24:0] lever;
   } tag_t;
 
-  logic advance;
-  logic load [1:6];
-  logic valid [1:6];
-  logic stage_clk [1:6];
-  tag_t tag1;
-  tag_t tag2;
-  tag_t tag3;
-  tag_t tag4;
-  tag_t tag5;
-  tag_t tag6;
+  logic phase;
+  logic input_held;                // phase-0 results belong to the offered point
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic move1;
+  logic move2;
+  logic move3;
+  logic held1_clk;
+  logic held2_clk;
+  logic held3_clk;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
 
-  assign advance = !valid[6] | out_ready;
-  assign in_ready = advance;
-  assign load[1] = advance & in_valid;
-  for (genvar s = 2; s <= 6; s++) begin : g_load
-    assign load[s] = advance & valid[s-1];
-  end
+  // HANDSHAKE
+  // A stage moves only in phase 1. The offered point must stay on in_point
+  // until it is taken, because both cycles of stage 1 read it there.
+  assign move3 = phase & valid2 & (!valid3 | out_ready);
+  assign move2 = phase & valid1 & (!valid2 | move3);
+  assign move1 = phase & input_held & in_valid & (!valid1 | move2);
+  assign in_ready = move1;
 
-  // VALID BITS
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int s = 1; s <= 6; s++) begin
-        valid[s] <= 1'b0;
+      phase <= 1'b0;
+      input_held <= 1'b0;
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      phase <= !phase;
+      input_held <= !phase & in_valid;
+      if (move1) begin
+        valid1 <= 1'b1;
+      end else if (move2) begin
+        valid1 <= 1'b0;
       end
-    end else if (advance) begin
-      valid[1] <= in_valid;
-      for (int s = 2; s <= 6; s++) begin
-        valid[s] <= valid[s-1];
+      if (move2) begin
+        valid2 <= 1'b1;
+      end else if (move3) begin
+        valid2 <= 1'b0;
+      end
+      if (move3) begin
+        valid3 <= 1'b1;
+      end else if (out_ready) begin
+        valid3 <= 1'b0;
       end
     end
   end
 
-  // STAGE GATES
-  for (genvar s = 1; s <= 6; s++) begin : g_gate
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load[s] | reset),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[s])
-    );
-  end
+  // REGISTER GATES
+  clock_gate u_held1_gate (
+    .clk         (clk),
+    .enable      ((!phase & in_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (held1_clk)
+  );
 
-  // STAGE 1: X DIFFERENCES AND WEIGHT CHECK
-  // Index bc = b + 2c picks the x pair of corners 2bc and 2bc+1.
+  clock_gate u_held2_gate (
+    .clk         (clk),
+    .enable      ((!phase & valid1) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (held2_clk)
+  );
+
+  clock_gate u_held3_gate (
+    .clk         (clk),
+    .enable      ((!phase & valid2) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (held3_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (move1 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (move2 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (move3 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  // STAGE 1: X LERPS
+  // Phase p lerps the corner pairs of z = p. Index b picks the y row.
   logic signed [11:0] corner_distance [8];
-  logic signed [12:0] x_difference [4];
+  logic signed [12:0] x_difference [2][2];     // [b][c]
   logic               weight_zero;
   tag_t               tag_in;
+  logic signed [19:0] x_lerp [2];
 
   always_comb begin
     weight_zero = 1'b0;
@@ -90,8 +143,10 @@ module interpolator
         weight_zero = 1'b1;
       end
     end
-    for (int bc = 0; bc < 4; bc++) begin
-      x_difference[bc] = 13'(corner_distance[2*bc+1]) - 13'(corner_distance[2*bc]);
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        x_difference[b][c] = 13'(corner_distance[2*b+4*c+1]) - 13'(corner_distance[2*b+4*c]);
+      end
     end
     tag_in.first = in_point.first;
     tag_in.last = in_point.last;
@@ -101,169 +156,205 @@ module interpolator
     tag_in.lever = in_point.lever;
   end
 
-  logic signed [11:0] s1_base [4];
-  logic signed [12:0] s1_difference [4];
-  logic signed [16:0] s1_low [4];
-  logic signed [16:0] s1_high [4];
-  logic [7:0]         s1_fraction [3];
+  for (genvar b = 0; b < 2; b++) begin : g_x_lerp
+    logic signed [11:0] base;
+    logic signed [12:0] difference;
+    logic [19:0]        product_sum;
+    logic [19:0]        product_carry;
 
-  always_ff @(posedge stage_clk[1]) begin
-    tag1 <= tag_in;
-    for (int bc = 0; bc < 4; bc++) begin
-      s1_base[bc] <= corner_distance[2*bc];
-      s1_difference[bc] <= x_difference[bc];
-      s1_low[bc] <= 17'(x_difference[bc] * signed'({1'b0, in_point.fraction[0][3:0]}));
-      s1_high[bc] <= 17'(x_difference[bc] * signed'({1'b0, in_point.fraction[0][7:4]}));
-    end
-    for (int i = 0; i < 3; i++) begin
-      s1_fraction[i] <= in_point.fraction[i];
-    end
+    assign base = phase ? corner_distance[2*b+4] : corner_distance[2*b];
+    assign difference = phase ? x_difference[b][1] : x_difference[b][0];
+
+    carry_save_multiplier #(
+      .A_WIDTH (13),
+      .B_WIDTH (9),
+      .WIDTH   (20),
+      .ADDENDS (1)
+    ) u_multiplier (
+      .a      (difference),
+      .b      ({1'b0, in_point.fraction[0]}),
+      .negate (1'b0),
+      .addend ({20'd0, 20'(base) << 8}),
+      .sum    (product_sum),
+      .carry  (product_carry)
+    );
+
+    assign x_lerp[b] = product_sum + product_carry;
   end
 
-  // STAGE 2: X LERP, Y PARTIALS OF THE X DIFFERENCE
-  logic signed [20:0] x_lerp [4];
-  logic signed [13:0] xy_difference [2];
+  logic signed [19:0] held1_x_lerp [2];
+
+  always_ff @(posedge held1_clk) begin
+    held1_x_lerp <= x_lerp;
+  end
+
+  tag_t               tag1;
+  logic signed [19:0] s1_x_lerp [2][2];        // [b][c]
+  logic signed [12:0] s1_x_difference [2][2];
+  logic [7:0]         s1_fraction_y;
+  logic [7:0]         s1_fraction_z;
+
+  always_ff @(posedge stage1_clk) begin
+    tag1 <= tag_in;
+    for (int b = 0; b < 2; b++) begin
+      s1_x_lerp[b][0] <= held1_x_lerp[b];
+      s1_x_lerp[b][1] <= x_lerp[b];
+    end
+    s1_x_difference <= x_difference;
+    s1_fraction_y <= in_point.fraction[1];
+    s1_fraction_z <= in_point.fraction[2];
+  end
+
+  // STAGE 2: Y LERPS
+  // Phase 1 subtracts the phase-0 lerp in the multiplier tree, so stage 3
+  // receives the z differences directly.
+  logic signed [20:0] y_difference;
+  logic signed [13:0] xy_difference;
+  logic signed [28:0] y_lerp;                  // Y0, then Y1 - Y0
+  logic signed [21:0] gradient_x_y;            // Yx0, then Yx1 - Yx0
+  logic signed [20:0] held2_y_difference;
+  logic signed [27:0] held2_y_lerp;
+  logic signed [20:0] held2_gradient_x_y;
 
   always_comb begin
-    for (int bc = 0; bc < 4; bc++) begin
-      x_lerp[bc] = (21'(s1_base[bc]) <<< 8) + 21'(s1_low[bc]) + (21'(s1_high[bc]) <<< 4);
-    end
-    for (int c = 0; c < 2; c++) begin
-      xy_difference[c] = 14'(s1_difference[2*c+1]) - 14'(s1_difference[2*c]);
-    end
+    y_difference = 21'(s1_x_lerp[1][phase]) - 21'(s1_x_lerp[0][phase]);
+    xy_difference = 14'(s1_x_difference[1][phase]) - 14'(s1_x_difference[0][phase]);
   end
 
-  logic signed [20:0] s2_x_lerp [4];
-  logic signed [12:0] s2_base [2];
-  logic signed [17:0] s2_low [2];
-  logic signed [17:0] s2_high [2];
-  logic [7:0]         s2_fraction_y;
+  logic [28:0] y_sum;
+  logic [28:0] y_carry;
+  logic [21:0] gradient_sum;
+  logic [21:0] gradient_carry;
+
+  carry_save_multiplier #(
+    .A_WIDTH (21),
+    .B_WIDTH (9),
+    .WIDTH   (29),
+    .ADDENDS (2)
+  ) u_y_multiplier (
+    .a      (y_difference),
+    .b      ({1'b0, s1_fraction_y}),
+    .negate (1'b0),
+    .addend ({29'd0, phase ? ~29'(held2_y_lerp) : 29'd0, (29'(s1_x_lerp[0][phase]) << 8) | 29'(phase)}),
+    .sum    (y_sum),
+    .carry  (y_carry)
+  );
+
+  carry_save_multiplier #(
+    .A_WIDTH (14),
+    .B_WIDTH (9),
+    .WIDTH   (22),
+    .ADDENDS (2)
+  ) u_gradient_multiplier (
+    .a      (xy_difference),
+    .b      ({1'b0, s1_fraction_y}),
+    .negate (1'b0),
+    .addend ({22'd0, phase ? ~22'(held2_gradient_x_y) : 22'd0, (22'(s1_x_difference[0][phase]) << 8) | 22'(phase)}),
+    .sum    (gradient_sum),
+    .carry  (gradient_carry)
+  );
+
+  assign y_lerp = y_sum + y_carry;
+  assign gradient_x_y = gradient_sum + gradient_carry;
+
+  always_ff @(posedge held2_clk) begin
+    held2_y_difference <= y_difference;
+    held2_y_lerp <= y_lerp[27:0];
+    held2_gradient_x_y <= gradient_x_y[20:0];
+  end
+
+  tag_t               tag2;
+  logic signed [27:0] s2_y_lerp;
+  logic signed [28:0] s2_z_difference;
+  logic signed [20:0] s2_gradient_x_base;
+  logic signed [21:0] s2_gradient_x_difference;
+  logic signed [20:0] s2_gradient_y_base;
+  logic signed [21:0] s2_gradient_y_difference;
   logic [7:0]         s2_fraction_z;
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage2_clk) begin
     tag2 <= tag1;
-    s2_x_lerp <= x_lerp;
-    for (int c = 0; c < 2; c++) begin
-      s2_base[c] <= s1_difference[2*c];
-      s2_low[c] <= 18'(xy_difference[c] * signed'({1'b0, s1_fraction[1][3:0]}));
-      s2_high[c] <= 18'(xy_difference[c] * signed'({1'b0, s1_fraction[1][7:4]}));
-    end
-    s2_fraction_y <= s1_fraction[1];
-    s2_fraction_z <= s1_fraction[2];
+    s2_y_lerp <= held2_y_lerp;
+    s2_z_difference <= y_lerp;
+    s2_gradient_x_base <= held2_gradient_x_y;
+    s2_gradient_x_difference <= gradient_x_y;
+    s2_gradient_y_base <= held2_y_difference;
+    s2_gradient_y_difference <= 22'(y_difference) - 22'(held2_y_difference);
+    s2_fraction_z <= s1_fraction_z;
   end
 
-  // STAGE 3: Y LERP OF THE X DIFFERENCE, Y PARTIALS OF THE X LERP
-  logic signed [21:0] gradient_x_y [2];
-  logic signed [21:0] lerp_difference [2];
+  // STAGE 3: Z LERPS
+  // The distance multiplier is not shared and is read in phase 1 only. The
+  // gradient multiplier takes gx in phase 0 and gy in phase 1.
+  logic [35:0]        distance_sum;
+  logic [35:0]        distance_carry;
+  logic [35:0]        distance_lerp;
+  logic signed [20:0] gradient_base;
+  logic signed [21:0] gradient_difference;
+  logic [28:0]        gradient_z_sum;
+  logic [28:0]        gradient_z_carry;
+  logic [28:0]        gradient_lerp;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      gradient_x_y[c] = (22'(s2_base[c]) <<< 8) + 22'(s2_low[c]) + (22'(s2_high[c]) <<< 4);
-      lerp_difference[c] = 22'(s2_x_lerp[2*c+1]) - 22'(s2_x_lerp[2*c]);
-    end
+  carry_save_multiplier #(
+    .A_WIDTH (29),
+    .B_WIDTH (9),
+    .WIDTH   (36),
+    .ADDENDS (1)
+  ) u_distance_multiplier (
+    .a      (s2_z_difference),
+    .b      ({1'b0, s2_fraction_z}),
+    .negate (1'b0),
+    .addend ({36'd0, 36'(s2_y_lerp) << 8}),
+    .sum    (distance_sum),
+    .carry  (distance_carry)
+  );
+
+  assign distance_lerp = distance_sum + distance_carry;
+  assign gradient_base = phase ? s2_gradient_y_base : s2_gradient_x_base;
+  assign gradient_difference = phase ? s2_gradient_y_difference : s2_gradient_x_difference;
+
+  carry_save_multiplier #(
+    .A_WIDTH (22),
+    .B_WIDTH (9),
+    .WIDTH   (29),
+    .ADDENDS (1)
+  ) u_gradient_z_multiplier (
+    .a      (gradient_difference),
+    .b      ({1'b0, s2_fraction_z}),
+    .negate (1'b0),
+    .addend ({29'd0, 29'(gradient_base) << 8}),
+    .sum    (gradient_z_sum),
+    .carry  (gradient_z_carry)
+  );
+
+  assign gradient_lerp = gradient_z_sum + gradient_z_carry;
+
+  logic signed [20:0] held3_gradient_x;
+
+  always_ff @(posedge held3_clk) begin
+    held3_gradient_x <= gradient_lerp[28:8];
   end
 
-  logic signed [21:0] s3_gradient_x_y [2];
-  logic signed [20:0] s3_base [2];
-  logic signed [21:0] s3_difference [2];
-  logic signed [25:0] s3_low [2];
-  logic signed [25:0] s3_high [2];
-  logic [7:0]         s3_fraction_z;
+  tag_t               tag3;
+  logic signed [19:0] s3_distance;
+  logic signed [20:0] s3_gradient [3];
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage3_clk) begin
     tag3 <= tag2;
-    s3_gradient_x_y <= gradient_x_y;
-    for (int c = 0; c < 2; c++) begin
-      s3_base[c] <= s2_x_lerp[2*c];
-      s3_difference[c] <= lerp_difference[c];
-      s3_low[c] <= 26'(lerp_difference[c] * signed'({1'b0, s2_fraction_y[3:0]}));
-      s3_high[c] <= 26'(lerp_difference[c] * signed'({1'b0, s2_fraction_y[7:4]}));
-    end
-    s3_fraction_z <= s2_fraction_z;
+    s3_distance <= distance_lerp[35:16];
+    s3_gradient[0] <= held3_gradient_x;
+    s3_gradient[1] <= gradient_lerp[28:8];
+    s3_gradient[2] <= s2_z_difference[28:8];
   end
 
-  // STAGE 4: XY LERP, Z PARTIALS FOR GX AND GY
-  logic signed [28:0] xy_lerp [2];
-  logic signed [22:0] gradient_x_z_difference;
-  logic signed [22:0] gradient_y_z_difference;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      xy_lerp[c] = (29'(s3_base[c]) <<< 8) + 29'(s3_low[c]) + (29'(s3_high[c]) <<< 4);
-    end
-    gradient_x_z_difference = 23'(s3_gradient_x_y[1]) - 23'(s3_gradient_x_y[0]);
-    gradient_y_z_difference = 23'(s3_difference[1]) - 23'(s3_difference[0]);
-  end
-
-  logic signed [28:0] s4_xy_lerp [2];
-  logic signed [21:0] s4_base_x;
-  logic signed [26:0] s4_low_x;
-  logic signed [26:0] s4_high_x;
-  logic signed [21:0] s4_base_y;
-  logic signed [26:0] s4_low_y;
-  logic signed [26:0] s4_high_y;
-  logic [7:0]         s4_fraction_z;
-
-  always_ff @(posedge stage_clk[4]) begin
-    tag4 <= tag3;
-    s4_xy_lerp <= xy_lerp;
-    s4_base_x <= s3_gradient_x_y[0];
-    s4_low_x <= 27'(gradient_x_z_difference * signed'({1'b0, s3_fraction_z[3:0]}));
-    s4_high_x <= 27'(gradient_x_z_difference * signed'({1'b0, s3_fraction_z[7:4]}));
-    s4_base_y <= s3_difference[0];
-    s4_low_y <= 27'(gradient_y_z_difference * signed'({1'b0, s3_fraction_z[3:0]}));
-    s4_high_y <= 27'(gradient_y_z_difference * signed'({1'b0, s3_fraction_z[7:4]}));
-    s4_fraction_z <= s3_fraction_z;
-  end
-
-  // STAGE 5: GRADIENT, Z PARTIALS OF THE XY LERP
-  logic signed [29:0] gradient_x_sum;
-  logic signed [29:0] gradient_y_sum;
-  logic signed [29:0] gradient_z_sum;
-
-  always_comb begin
-    gradient_x_sum = (30'(s4_base_x) <<< 8) + 30'(s4_low_x) + (30'(s4_high_x) <<< 4);
-    gradient_y_sum = (30'(s4_base_y) <<< 8) + 30'(s4_low_y) + (30'(s4_high_y) <<< 4);
-    gradient_z_sum = 30'(s4_xy_lerp[1]) - 30'(s4_xy_lerp[0]);
-  end
-
-  logic signed [20:0] s5_gradient [3];
-  logic signed [28:0] s5_base;
-  logic signed [33:0] s5_low;
-  logic signed [33:0] s5_high;
-
-  always_ff @(posedge stage_clk[5]) begin
-    tag5 <= tag4;
-    s5_gradient[0] <= gradient_x_sum[28:8];
-    s5_gradient[1] <= gradient_y_sum[28:8];
-    s5_gradient[2] <= gradient_z_sum[28:8];
-    s5_base <= s4_xy_lerp[0];
-    s5_low <= 34'(gradient_z_sum * signed'({1'b0, s4_fraction_z[3:0]}));
-    s5_high <= 34'(gradient_z_sum * signed'({1'b0, s4_fraction_z[7:4]}));
-  end
-
-  // STAGE 6: DISTANCE
-  logic signed [36:0] distance_sum;
-
-  assign distance_sum = (37'(s5_base) <<< 8) + 37'(s5_low) + (37'(s5_high) <<< 4);
-
-  logic signed [19:0] s6_distance;
-  logic signed [20:0] s6_gradient [3];
-
-  always_ff @(posedge stage_clk[6]) begin
-    tag6 <= tag5;
-    s6_distance <= distance_sum[35:16];
-    s6_gradient <= s5_gradient;
-  end
-
-  assign out_valid = valid[6];
-  assign out_first = tag6.first;
-  assign out_last = tag6.last;
-  assign out_range_error = tag6.range_error;
-  assign out_walk_error = tag6.walk_error;
-  assign out_reject = tag6.reject;
-  assign out_lever = tag6.lever;
-  assign out_distance = s6_distance;
-  assign out_gradient = s6_gradient;
+  assign out_valid = valid3;
+  assign out_first = tag3.first;
+  assign out_last = tag3.last;
+  assign out_range_error = tag3.range_error;
+  assign out_walk_error = tag3.walk_error;
+  assign out_reject = tag3.reject;
+  assign out_lever = tag3.lever;
+  assign out_distance = s3_distance;
+  assign out_gradient = s3_gradient;
 
 endmodule
