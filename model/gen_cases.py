@@ -870,20 +870,25 @@ def case_arithmetic():
                                       (0xFFFFF, lever), (0xFFFFF, lever - 1), (0, 0)):
         run_pass(variant(max_residual, lever_limit, 3), [probe] + small[:12])
 
-    # a lever arm exactly at the negative limit, whose magnitude has bit 7 set
+    # a lever arm exactly at the negative limit on each axis, the limit's bit 7 set
     reach = 0x2C9
     voxel = wm.transform(unit, *probe).voxel
-    for lever_limit in (reach, reach - 1):
-        moved = wm.Pose(unit.rotation, unit.translation,
-                        (voxel[0] + reach, voxel[1], voxel[2] - 5), 0xFFFFF, lever_limit, 3)
-        run_pass(moved, [probe] + small[:6])
+    for axis in range(3):
+        origin = [voxel[0] - 3, voxel[1] + 2, voxel[2] - 5]
+        origin[axis] = voxel[axis] + reach
+        for lever_limit in (reach, reach - 1):
+            moved = wm.Pose(unit.rotation, unit.translation, tuple(origin), 0xFFFFF,
+                            lever_limit, 3)
+            run_pass(moved, [probe] + small[:6])
 
     # long lever arms of both signs across steep gradients
     steep = [(k, k, k) for k in (-32768, -20000, -1, 1, 20000, 32767)]
+    # (a shift of 24 keeps products near 2^43 below the clamp, so their top bits show)
     for origin in ((-(1 << 23), 0, (1 << 23) - 1), ((1 << 23) - 1, 3, -(1 << 23))):
         for pose in (cancel, bottom):
-            run_pass(wm.Pose(pose.rotation, pose.translation, origin, 0xFFFFF, 0xFFFFFF, 9),
-                     steep)
+            for shift in (9, 24):
+                run_pass(wm.Pose(pose.rotation, pose.translation, origin, 0xFFFFF, 0xFFFFFF,
+                                 shift), steep)
 
     # zero-weight corners
     run_pass(variant(j_shift=2), holes)
