@@ -34,6 +34,9 @@ module interpolator
   } tag_t;
 
   logic phase;
+  logic [1:0] x_phase;             // copies of phase for the operand selects
+  logic [1:0] y_phase;
+  logic [2:0] z_phase;
   logic input_held;                // phase-0 results belong to the offered point
   logic valid1;
   logic valid2;
@@ -59,12 +62,18 @@ module interpolator
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 1'b0;
+      x_phase <= '0;
+      y_phase <= '0;
+      z_phase <= '0;
       input_held <= 1'b0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
     end else begin
       phase <= !phase;
+      x_phase <= ~x_phase;
+      y_phase <= ~y_phase;
+      z_phase <= ~z_phase;
       input_held <= !phase & in_valid;
       if (move1) begin
         valid1 <= 1'b1;
@@ -128,12 +137,17 @@ module interpolator
   );
 
   // STAGE 1: X LERPS
-  // Phase p lerps the corner pairs of z = p. Index b picks the y row.
+  // Phase p lerps the corner pairs of z = p. Index b picks the y row. The
+  // lerp is taken as f * B + (255 - f) * A + A, which equals
+  // 256 * A + f * (B - A) but keeps every adder out of the operand paths.
   logic signed [11:0] corner_distance [8];
   logic signed [12:0] x_difference [2][2];     // [b][c]
+  logic [8:0]         fraction_x;
+  logic [8:0]         fraction_x_rest;
   logic               weight_zero;
   tag_t               tag_in;
-  logic signed [19:0] x_lerp [2];
+  logic [19:0]        x_sum [2];
+  logic [19:0]        x_carry [2];
 
   always_comb begin
     weight_zero = 1'b0;
@@ -156,69 +170,113 @@ module interpolator
     tag_in.lever = in_point.lever;
   end
 
+  assign fraction_x = {1'b0, in_point.fraction[0]};
+  assign fraction_x_rest = {1'b0, ~in_point.fraction[0]};
+
   for (genvar b = 0; b < 2; b++) begin : g_x_lerp
-    logic signed [11:0] base;
-    logic signed [12:0] difference;
+    logic signed [11:0] low;
+    logic signed [11:0] high;
     logic [19:0]        product_sum;
     logic [19:0]        product_carry;
 
-    assign base = phase ? corner_distance[2*b+4] : corner_distance[2*b];
-    assign difference = phase ? x_difference[b][1] : x_difference[b][0];
+    assign low = x_phase[b] ? corner_distance[2*b+4] : corner_distance[2*b];
+    assign high = x_phase[b] ? corner_distance[2*b+5] : corner_distance[2*b+1];
 
     carry_save_multiplier #(
-      .A_WIDTH (13),
+      .A_WIDTH (12),
       .B_WIDTH (9),
       .WIDTH   (20),
+      .TERMS   (2),
       .ADDENDS (1)
     ) u_multiplier (
-      .a      (difference),
-      .b      ({1'b0, in_point.fraction[0]}),
+      .a      ({high, low}),
+      .b      ({fraction_x, fraction_x_rest}),
       .negate (1'b0),
-      .addend ({20'd0, 20'(base) << 8}),
-      .sum    (product_sum),
-      .carry  (product_carry)
+      .addend ({20'd0, 20'(low)}),
+      .sum    (x_sum[b]),
+      .carry  (x_carry[b])
     );
-
-    assign x_lerp[b] = product_sum + product_carry;
   end
 
+  // The x lerps leave stage 1 in carry-save form and are added in the next
+  // cycle, because the final adder does not fit behind the multipliers.
+  logic [19:0]        held1_x_sum [2];
+  logic [19:0]        held1_x_carry [2];
   logic signed [19:0] held1_x_lerp [2];
 
   always_ff @(posedge held1_clk) begin
-    held1_x_lerp <= x_lerp;
+    held1_x_sum <= x_sum;
+    held1_x_carry <= x_carry;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_held1_add
+    assign held1_x_lerp[b] = held1_x_sum[b] + held1_x_carry[b];
   end
 
   tag_t               tag1;
-  logic signed [19:0] s1_x_lerp [2][2];        // [b][c]
-  logic signed [12:0] s1_x_difference [2][2];
+  logic signed [19:0] s1_x_lerp [2];           // [b] at z = 0
+  logic [19:0]        s1_x_sum [2];            // [b] at z = 1
+  logic [19:0]        s1_x_carry [2];
+  logic signed [12:0] s1_x_base [2];           // [c]
+  logic signed [13:0] s1_xy_difference [2];
   logic [7:0]         s1_fraction_y;
   logic [7:0]         s1_fraction_z;
 
   always_ff @(posedge stage1_clk) begin
     tag1 <= tag_in;
-    for (int b = 0; b < 2; b++) begin
-      s1_x_lerp[b][0] <= held1_x_lerp[b];
-      s1_x_lerp[b][1] <= x_lerp[b];
+    s1_x_lerp <= held1_x_lerp;
+    s1_x_sum <= x_sum;
+    s1_x_carry <= x_carry;
+    for (int c = 0; c < 2; c++) begin
+      s1_x_base[c] <= x_difference[0][c];
+      s1_xy_difference[c] <= 14'(x_difference[1][c]) - 14'(x_difference[0][c]);
     end
-    s1_x_difference <= x_difference;
     s1_fraction_y <= in_point.fraction[1];
     s1_fraction_z <= in_point.fraction[2];
   end
 
   // STAGE 2: Y LERPS
   // Phase 1 subtracts the phase-0 lerp in the multiplier tree, so stage 3
-  // receives the z differences directly.
-  logic signed [20:0] y_difference;
+  // receives the z differences directly. The differences reach the
+  // multipliers from operand registers, loaded at the end of phase 1 for
+  // z = 0 and at the end of phase 0 for z = 1. A stalled point reloads its
+  // own z = 0 differences, because the stage repeats both phases.
+  logic signed [20:0] y_difference;            // operand registers
   logic signed [13:0] xy_difference;
+  logic signed [20:0] y_difference_first;      // X1 - X0 at z = 0
+  logic signed [19:0] x_lerp_second [2];       // [b] at z = 1
+  logic signed [19:0] x_base_second;
   logic signed [28:0] y_lerp;                  // Y0, then Y1 - Y0
   logic signed [21:0] gradient_x_y;            // Yx0, then Yx1 - Yx0
-  logic signed [20:0] held2_y_difference;
   logic signed [27:0] held2_y_lerp;
   logic signed [20:0] held2_gradient_x_y;
+  logic               operand_clk;
 
-  always_comb begin
-    y_difference = 21'(s1_x_lerp[1][phase]) - 21'(s1_x_lerp[0][phase]);
-    xy_difference = 14'(s1_x_difference[1][phase]) - 14'(s1_x_difference[0][phase]);
+  assign y_difference_first = 21'(s1_x_lerp[1]) - 21'(s1_x_lerp[0]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_s1_add
+    assign x_lerp_second[b] = s1_x_sum[b] + s1_x_carry[b];
+  end
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (valid1 | move1 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (!phase) begin
+      y_difference <= 21'(x_lerp_second[1]) - 21'(x_lerp_second[0]);
+      xy_difference <= s1_xy_difference[1];
+      x_base_second <= x_lerp_second[0];
+    end else if (move1) begin
+      y_difference <= 21'(held1_x_lerp[1]) - 21'(held1_x_lerp[0]);
+      xy_difference <= 14'(x_difference[1][0]) - 14'(x_difference[0][0]);
+    end else begin
+      y_difference <= y_difference_first;
+      xy_difference <= s1_xy_difference[0];
+    end
   end
 
   logic [28:0] y_sum;
@@ -235,7 +293,7 @@ module interpolator
     .a      (y_difference),
     .b      ({1'b0, s1_fraction_y}),
     .negate (1'b0),
-    .addend ({29'd0, phase ? ~29'(held2_y_lerp) : 29'd0, (29'(s1_x_lerp[0][phase]) << 8) | 29'(phase)}),
+    .addend ({29'd0, y_phase[0] ? ~29'(held2_y_lerp) : 29'd0, (29'(y_phase[0] ? x_base_second : s1_x_lerp[0]) << 8) | 29'(y_phase[0])}),
     .sum    (y_sum),
     .carry  (y_carry)
   );
@@ -249,7 +307,7 @@ module interpolator
     .a      (xy_difference),
     .b      ({1'b0, s1_fraction_y}),
     .negate (1'b0),
-    .addend ({22'd0, phase ? ~22'(held2_gradient_x_y) : 22'd0, (22'(s1_x_difference[0][phase]) << 8) | 22'(phase)}),
+    .addend ({22'd0, y_phase[1] ? ~22'(held2_gradient_x_y) : 22'd0, (22'(s1_x_base[y_phase[1]]) << 8) | 22'(y_phase[1])}),
     .sum    (gradient_sum),
     .carry  (gradient_carry)
   );
@@ -258,7 +316,6 @@ module interpolator
   assign gradient_x_y = gradient_sum + gradient_carry;
 
   always_ff @(posedge held2_clk) begin
-    held2_y_difference <= y_difference;
     held2_y_lerp <= y_lerp[27:0];
     held2_gradient_x_y <= gradient_x_y[20:0];
   end
@@ -278,8 +335,8 @@ module interpolator
     s2_z_difference <= y_lerp;
     s2_gradient_x_base <= held2_gradient_x_y;
     s2_gradient_x_difference <= gradient_x_y;
-    s2_gradient_y_base <= held2_y_difference;
-    s2_gradient_y_difference <= 22'(y_difference) - 22'(held2_y_difference);
+    s2_gradient_y_base <= y_difference_first;
+    s2_gradient_y_difference <= 22'(y_difference) - 22'(y_difference_first);
     s2_fraction_z <= s1_fraction_z;
   end
 
@@ -310,8 +367,9 @@ module interpolator
   );
 
   assign distance_lerp = distance_sum + distance_carry;
-  assign gradient_base = phase ? s2_gradient_y_base : s2_gradient_x_base;
-  assign gradient_difference = phase ? s2_gradient_y_difference : s2_gradient_x_difference;
+  assign gradient_base = z_phase[0] ? s2_gradient_y_base : s2_gradient_x_base;
+  assign gradient_difference[10:0] = z_phase[1] ? s2_gradient_y_difference[10:0] : s2_gradient_x_difference[10:0];
+  assign gradient_difference[21:11] = z_phase[2] ? s2_gradient_y_difference[21:11] : s2_gradient_x_difference[21:11];
 
   carry_save_multiplier #(
     .A_WIDTH (22),

@@ -48,12 +48,18 @@ module read_buffer
   corner_part_t [DEPTH-1:0] corner_part;
   logic [DEPTH-1:0]         done;
   logic [DEPTH-1:0]         head;          // one-hot read pointer
+  logic [DEPTH-1:0]         next_head;
   logic [COUNT_BITS-1:0]    reserved;
   logic                     take;
   point_part_t              point_in;
   corner_part_t             corner_in;
   point_part_t              point_out;
   corner_part_t             corner_out;
+  logic                     output_valid;
+  logic                     output_load;
+  point_part_t              output_point;
+  corner_part_t             output_corner;
+  logic                     output_clk;
   logic                     point_clk [DEPTH];
   logic                     corner_clk [DEPTH];
 
@@ -136,30 +142,58 @@ module read_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= DEPTH'(1);
-    end else if (take) begin
-      head <= {head[DEPTH-2:0], head[DEPTH-1]};
+    end else begin
+      head <= next_head;
     end
   end
+
+  assign next_head = take ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
 
   always_comb begin
     point_out = '0;
     corner_out = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (head[i]) begin
+      if (next_head[i]) begin
         point_out = point_out | point_part[i];
         corner_out = corner_out | corner_part[i];
       end
     end
   end
 
-  assign corner_valid = !reset && |(done & head);
-  assign corner_point.first = point_out.first;
-  assign corner_point.last = point_out.last;
-  assign corner_point.range_error = point_out.range_error;
-  assign corner_point.walk_error = corner_out.walk_error;
-  assign corner_point.reject = corner_out.reject;
-  assign corner_point.lever = point_out.lever;
-  assign corner_point.fraction = point_out.fraction;
-  assign corner_point.corner = corner_out.corner;
+  // OUTPUT REGISTER
+  // The head entry is copied into a register, so the interpolator multiplies
+  // straight from flops. A done entry never changes until it is taken, and
+  // an entry completed in this cycle is copied one cycle later.
+  assign output_load = take || !output_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= |(done & next_head);
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_point <= point_out;
+    output_corner <= corner_out;
+  end
+
+  assign corner_valid = !reset && output_valid;
+  assign corner_point.first = output_point.first;
+  assign corner_point.last = output_point.last;
+  assign corner_point.range_error = output_point.range_error;
+  assign corner_point.walk_error = output_corner.walk_error;
+  assign corner_point.reject = output_corner.reject;
+  assign corner_point.lever = output_point.lever;
+  assign corner_point.fraction = output_point.fraction;
+  assign corner_point.corner = output_corner.corner;
 
 endmodule

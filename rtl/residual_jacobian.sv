@@ -48,6 +48,10 @@ module residual_jacobian
   // carry-save form. A point therefore enters every other cycle at most.
   logic valid1;
   logic phase;
+  logic [2:0] lever_phase;         // copies of phase for the operand selects
+  logic [2:0] gradient_phase;
+  logic [2:0] negate_phase;
+  logic [2:0] kept_phase;
   logic valid2;                    // cross sums complete, waiting for stage 3
   logic valid3;
   logic move3;
@@ -70,6 +74,10 @@ module residual_jacobian
     if (reset) begin
       valid1 <= 1'b0;
       phase <= 1'b0;
+      lever_phase <= '0;
+      gradient_phase <= '0;
+      negate_phase <= '0;
+      kept_phase <= '0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       settings_taken <= 1'b0;
@@ -81,6 +89,10 @@ module residual_jacobian
       end
       if (step1) begin
         phase <= !phase;
+        lever_phase <= ~lever_phase;
+        gradient_phase <= ~gradient_phase;
+        negate_phase <= ~negate_phase;
+        kept_phase <= ~kept_phase;
       end
       if (step1 & phase) begin
         valid2 <= 1'b1;
@@ -152,6 +164,9 @@ module residual_jacobian
   end
 
   // CROSS PRODUCT
+  // The operand selects and negates run from their own copies of phase,
+  // because one flop would need a long buffer tree in front of the
+  // multipliers.
   // e[n] = l[n+1] * g[n+2] - l[n+2] * g[n+1], indices modulo 3
   logic [CROSS_BITS-1:0] cross_sum [3];
   logic [CROSS_BITS-1:0] cross_carry [3];
@@ -161,37 +176,30 @@ module residual_jacobian
   for (genvar n = 0; n < 3; n++) begin : g_cross
     logic signed [24:0]    lever;
     logic signed [20:0]    gradient;
-    logic [CROSS_BITS-1:0] product_sum;
-    logic [CROSS_BITS-1:0] product_carry;
     logic [CROSS_BITS-1:0] kept_sum;
     logic [CROSS_BITS-1:0] kept_carry;
-    logic [CROSS_BITS-1:0] partial_sum;
-    logic [CROSS_BITS-1:0] partial_carry;
 
-    assign lever = phase ? s1_lever[(n+2)%3] : s1_lever[(n+1)%3];
-    assign gradient = phase ? s1_gradient[(n+1)%3] : s1_gradient[(n+2)%3];
+    assign lever = lever_phase[n] ? s1_lever[(n+2)%3] : s1_lever[(n+1)%3];
+    assign gradient = gradient_phase[n] ? s1_gradient[(n+1)%3] : s1_gradient[(n+2)%3];
+
+    // Phase 1 adds the pair kept from phase 0 in the multiplier tree. The
+    // sums are modulo 2^CROSS_BITS, which holds e exactly.
+    assign kept_sum = kept_phase[n] ? cross_sum[n] : '0;
+    assign kept_carry = kept_phase[n] ? cross_carry[n] : '0;
 
     carry_save_multiplier #(
       .A_WIDTH (25),
       .B_WIDTH (21),
-      .WIDTH   (CROSS_BITS)
+      .WIDTH   (CROSS_BITS),
+      .ADDENDS (2)
     ) u_multiplier (
       .a      (lever),
       .b      (gradient),
-      .negate (phase),
-      .addend ('0),
-      .sum    (product_sum),
-      .carry  (product_carry)
+      .negate (negate_phase[n]),
+      .addend ({{CROSS_BITS{1'b0}}, kept_carry, kept_sum}),
+      .sum    (next_sum[n]),
+      .carry  (next_carry[n])
     );
-
-    // Phase 1 adds the pair kept from phase 0. The sums are modulo
-    // 2^CROSS_BITS, which holds e exactly.
-    assign kept_sum = phase ? cross_sum[n] : '0;
-    assign kept_carry = phase ? cross_carry[n] : '0;
-    assign partial_sum = product_sum ^ product_carry ^ kept_sum;
-    assign partial_carry = ((product_sum & product_carry) | (product_sum & kept_sum) | (product_carry & kept_sum)) << 1;
-    assign next_sum[n] = partial_sum ^ partial_carry ^ kept_carry;
-    assign next_carry[n] = ((partial_sum & partial_carry) | (partial_sum & kept_carry) | (partial_carry & kept_carry)) << 1;
   end
 
   clock_gate u_cross_gate (
