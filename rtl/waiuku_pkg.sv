@@ -5,8 +5,8 @@ package waiuku_pkg;
   localparam int MAC_COLUMNS = 4;
 
   // SCAN CHAINS
-  localparam int SCAN_CHAINS_CORE = 20;
-  localparam int SCAN_CHAINS_FAB = 3;
+  localparam int SCAN_CHAINS_CORE = 28;
+  localparam int SCAN_CHAINS_FAB = 4;
   localparam int SCAN_CHAINS_NOC = 2;
   localparam int SCAN_CHAINS = SCAN_CHAINS_CORE + SCAN_CHAINS_FAB + SCAN_CHAINS_NOC;
 

@@ -1,0 +1,116 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/waiuku_icp.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SCAN_PACKAGE := $(firstword $(RTL_FILES))
+export THREADS BUILD FLOW_HOME RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+LOGS := $(BUILD)/logs
+TIMED = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/$(1).time
+
+SETTINGS := flow/settings
+COMMON := $(SETTINGS)/common.tcl flow/libraries.tcl flow/parasitics.tcl
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-test early sim ci clean-flow FORCE
+all: place
+
+# STAGE INPUTS
+# A stage reruns when the content of one of its inputs changes, never for a newer date alone
+synth_inputs := flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl $(RTL_FILES)
+floorplan_inputs := flow/floorplan.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/floorplan.tcl $(BUILD)/synth.v
+pdn_inputs := flow/pdn.tcl $(COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(BUILD)/floorplan.odb
+place_inputs := flow/place.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+  $(SETTINGS)/place.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/pdn.odb
+
+define content_stamp
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(BUILD)/synth.stamp: $(synth_inputs) FORCE
+	$(call content_stamp,$(synth_inputs))
+$(BUILD)/floorplan.stamp: $(floorplan_inputs) FORCE
+	$(call content_stamp,$(floorplan_inputs))
+$(BUILD)/pdn.stamp: $(pdn_inputs) FORCE
+	$(call content_stamp,$(pdn_inputs))
+$(BUILD)/place.stamp: $(place_inputs) FORCE
+	$(call content_stamp,$(place_inputs))
+
+# STAGES
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call TIMED,synth) $(YOSYS) -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null
+	@cat $(BUILD)/reports/synth_units.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call TIMED,floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | sed -e "/PPL-0070\|ODB-0227\|PDN-0110/d"
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call TIMED,pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call TIMED,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+# LATER STAGES
+# Clock tree, routing and finishing follow the same pattern: cts.tcl reads place.odb, route.tcl reads cts.odb,
+# finish.tcl reads route.odb, each behind its own content stamp.
+cts route finish signoff:
+	@echo "$@: this stage has no script yet" >&2
+	@false
+
+# CHECKS
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+# The check must fail on each planted fault, and name it: a mirrored bank, and a chain limit below the chains built
+check-floorplan-test: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/tests
+	$(OPENROAD) tests/cases/flip_macro.tcl > $(LOGS)/flip_macro.log 2>&1
+	@for case in "flipped|$(BUILD)/tests/flipped.odb||is R0 (planned MY" \
+	             "chain_limit|$(BUILD)/place.odb|tests/cases/short_chain_limit.tcl|more than 10"; do \
+	  IFS='|' read name database settings expected <<< "$$case"; \
+	  if CHECK_DB=$$database CHECK_SETTINGS=$$settings $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_$$name.log 2>&1; then \
+	    echo "check_floorplan passed the planted fault '$$name'"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL.*$$expected" $(LOGS)/check_$$name.log; then \
+	    echo "check_floorplan failed on '$$name' but did not name the fault ($$expected)"; exit 1; \
+	  fi; \
+	  echo "check_floorplan failed on '$$name' as it should:"; grep "^FAIL.*$$expected" $(LOGS)/check_$$name.log; \
+	done
+
+early: $(BUILD)/place.odb $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out build/signoff_early 2>&1 | tee $(LOGS)/early.log
+
+# SIMULATION
+TEST ?= workload
+sim:
+	scripts/sim.sh waiuku_icp_tb tb/waiuku_icp_tb.sv +test=$(TEST)
+
+# CONTINUOUS INTEGRATION
+# The committed vectors must equal what the model generates now
+ci:
+	python3 model/test_model.py
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
+	$(MAKE) place check-floorplan check-floorplan-test early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

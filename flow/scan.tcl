@@ -1,0 +1,197 @@
+set block [ord::get_db_block]
+
+# CHAINS PER DOMAIN
+# The package numbers chains core first, then fab, then noc
+set handle [open $scan_package]
+set package_text [read $handle]
+close $handle
+set chain_counts {}
+foreach {domain clock} {CORE clk_core FAB clk_fab NOC clk_noc} {
+  if {![regexp "SCAN_CHAINS_$domain\\s*=\\s*(\\d+)\\s*;" $package_text -> count]} {
+    error "SCAN_CHAINS_$domain is not a plain number in $scan_package"
+  }
+  dict set chain_counts $clock $count
+}
+
+# CLOCK DOMAIN OF EACH SCAN FLOP
+# Walk back from the clock pin through clock gates, buffers and inverters to the clock port
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inputs {}
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+      }
+    }
+    set clock_input [[$driver getInst] findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set iterm $clock_input
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_masters [lsort -unique [dict values $scan_flop_swap]]
+set domain_flops [dict create clk_core {} clk_fab {} clk_noc {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $domain_flops $root]} {
+    error "scan flop [$inst getName] is clocked from '$root', which is no functional clock port"
+  }
+  dict lappend domain_flops $root $inst
+}
+
+# SYNCHRONIZER PAIRS
+# A first stage is followed by its own second stage in the chain, so its output reaches nothing else
+proc next_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [$net getITerms]
+  foreach term [$net getITerms] {
+    set through [[$term getInst] findITerm Y]
+    if {[[$term getMTerm] getName] eq "A" && $through ne "NULL" && [$through getNet] ne "NULL"} {
+      lappend loads {*}[[$through getNet] getITerms]
+    }
+  }
+  foreach term $loads {
+    if {[[$term getMTerm] getName] eq "D" && [string match $::synchronizer_pattern [[$term getInst] getName]]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# ORDER BY PLACEMENT
+# Each domain's flops are cut into one compact group a chain, by halving along the longer side of each
+# group in proportion to its chains. A group is walked row by row in alternating directions.
+proc partition {units chains} {
+  if {$chains == 1} {
+    return [list $units]
+  }
+  set xs [lsort -integer [lmap unit $units {lindex $unit 1}]]
+  set ys [lsort -integer [lmap unit $units {lindex $unit 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $units]
+  set low_chains [expr {$chains / 2}]
+  set flops 0
+  foreach unit $units {
+    incr flops [llength [lindex $unit 0]]
+  }
+  set target [expr {$flops * $low_chains / $chains}]
+  set count 0
+  set split 0
+  foreach unit $sorted {
+    if {$count >= $target} break
+    incr count [llength [lindex $unit 0]]
+    incr split
+  }
+  return [concat [partition [lrange $sorted 0 $split-1] $low_chains] \
+    [partition [lrange $sorted $split end] [expr {$chains - $low_chains}]]]
+}
+
+proc walk_rows {units pitch} {
+  set low [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit 2}]]
+  set keyed {}
+  foreach unit $units {
+    lassign $unit - x y
+    set row [expr {($y - $low) / $pitch}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set row_pitch [expr {round($scan_row_height * $dbu)}]
+set chain_index 0
+set handle [open $report_dir/scan_chains.txt w]
+puts $handle [format "%-6s %-9s %6s  %-40s %-40s" chain domain flops first last]
+foreach clock {clk_core clk_fab clk_noc} {
+  set flops [dict get $domain_flops $clock]
+  set pairs {}
+  foreach inst $flops {
+    if {[string match $synchronizer_pattern [$inst getName]]} {
+      set following [next_stage $inst]
+      if {$following ne ""} {
+        dict set pairs $inst $following
+      }
+    }
+  }
+  set seconds [dict values $pairs]
+  set units {}
+  foreach inst $flops {
+    if {$inst in $seconds} continue
+    set unit [list $inst]
+    if {[dict exists $pairs $inst]} {
+      lappend unit [dict get $pairs $inst]
+    }
+    lappend units [list $unit {*}[$inst getLocation]]
+  }
+
+  # Chains longer than the limit are still stitched, so placement goes on, and check_floorplan fails them
+  set chains [dict get $chain_counts $clock]
+  set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+  if {$per_chain > $scan_chain_max} {
+    puts "WARNING: $clock has [llength $flops] scan flops, so its $chains chains hold about $per_chain each,\
+      over the limit of $scan_chain_max. It needs [expr {int(ceil([llength $flops] / double($scan_chain_max)))}] chains."
+  }
+
+  foreach group [partition $units $chains] {
+    set chain_flops [concat {*}[lmap unit [walk_rows $group $row_pitch] {lindex $unit 0}]]
+
+    # STITCH
+    set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
+      $scan_in connect $net
+    }
+    foreach inst $chain_flops {
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$block makeNewNetName]]
+        $output connect $net
+      }
+    }
+    set tie [$scan_out getNet]
+    if {$tie ne "NULL"} {
+      $scan_out disconnect
+      if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+        set driver [[lindex [$tie getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tie
+      }
+    }
+    $scan_out connect $net
+
+    puts $handle [format "%-6d %-9s %6d  %-40s %-40s" $chain_index $clock [llength $chain_flops] \
+      [[lindex $chain_flops 0] getName] [[lindex $chain_flops end] getName]]
+    incr chain_index
+  }
+}
+close $handle
+if {$chain_index != [llength [get_ports scan_in*]]} {
+  error "stitched $chain_index chains for [llength [get_ports scan_in*]] scan inputs"
+}

@@ -1,0 +1,1 @@
+set utilization_placed_max 0.62

@@ -1,0 +1,2 @@
+# A chain limit below the longest chain the flow builds
+set scan_chain_max 10
