@@ -55,7 +55,7 @@ write_db $build_dir/place_repair.odb
 # whether to route already includes sizing and Vt swaps.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -max_passes 10
+repair_timing -setup -setup_margin 20 -max_passes 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

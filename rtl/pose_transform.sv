@@ -51,7 +51,8 @@ module pose_transform
 
   // SETTINGS THAT FOLLOW THE HEAD
   logic [2:0][23:0]    origin_copy;
-  logic [23:0]         limit_copy;
+  logic signed [26:0]  lever_high [3];   // ORIGIN + LEVER_LIMIT
+  logic signed [26:0]  lever_low [3];    // ORIGIN - LEVER_LIMIT
   logic                copy_clk;
 
   logic move2;
@@ -218,10 +219,15 @@ module pose_transform
 
   always_ff @(posedge copy_clk) begin
     origin_copy <= pose.origin;
-    limit_copy <= pose.lever_limit;
+    for (int i = 0; i < 3; i++) begin
+      lever_high[i] <= 27'(signed'(pose.origin[i])) + 27'(pose.lever_limit);
+      lever_low[i] <= 27'(signed'(pose.origin[i])) - 27'(pose.lever_limit);
+    end
   end
 
   // STAGE 1: VOXEL COORDINATE, RANGE AND LEVER CHECKS
+  // The lever limit is checked on the voxel coordinate against bounds made once per pass, which keeps the
+  // origin subtraction off the reject path. Both forms agree wherever the range check passes.
   logic [SUM_BITS-1:0] total [3];
   logic signed [28:0]  voxel [3];
   logic signed [24:0]  lever [3];
@@ -241,10 +247,7 @@ module pose_transform
       if (voxel[i] < V_MIN || voxel[i] > V_MAX) begin
         range_error = 1'b1;
       end
-      if (26'(lever[i]) > signed'({2'b00, limit_copy})) begin
-        lever_error = 1'b1;
-      end
-      if (26'(lever[i]) + signed'({2'b00, limit_copy}) < 26'sd0) begin
+      if (30'(voxel[i]) > 30'(lever_high[i]) || 30'(voxel[i]) < 30'(lever_low[i])) begin
         lever_error = 1'b1;
       end
     end
