@@ -28,8 +28,8 @@ in ``runs/`` gives their results.
        walk in flight has inserted and every accepted fill beat is written.
        The write and the table clear happen in one cycle, and the command
        completes only when every older point has read the pool.
-     - bench ``directory``, checked against the model's per-point sums over
-       the allowed window
+     - bench ``directory``, which accepts a result only if it equals the
+       model's result for a boundary point inside the allowed window
    * - R2
      - high
      - At power-up a closed clock gate keeps the totals, the table's valid bits
@@ -37,8 +37,8 @@ in ``runs/`` gives their results.
        pass is wrong.
      - Every clock gate is held open while its unit is in reset, and the
        reset synchronizers run on ungated clocks.
-     - sign-off gate simulation from random and all-ones starts; bench
-       ``core_reset``
+     - bench ``core_reset``; the sign-off gate simulation from random and
+       all-ones starts is not run yet
    * - R3
      - high
      - The fabric's internal reset outlasts ``rst_fab_n`` by a few cycles, so a
@@ -54,14 +54,16 @@ in ``runs/`` gives their results.
      - J and r are shifted by J_SHIFT and clamped to 22 bits, long lever arms
        are rejected, a pass holds 2^20 points at full scale, and a clamp,
        a saturated total or a longer pass sets OVERFLOW.
-     - bench ``fullscale``
+     - bench ``arithmetic`` (clamps and OVERFLOW); total saturation and a
+       pass past 2^20 points only in the model's own cases, since they need
+       over a million points
    * - R5
      - high
      - Passes sent back to back run on the old pose, and software cannot
        tell which pose a pass used.
      - At a pass head the transform waits for a fresh commit unless
        KEEP_POSE is set, and the result carries the pose sequence number.
-     - bench ``passes``
+     - bench ``commits``
    * - R6
      - medium
      - Pipeline fill and the pass-end stall lower the whole-run rate below the
@@ -76,29 +78,31 @@ in ``runs/`` gives their results.
        overlap check alone passes a strap that breaks the SoC route's spacing.
      - M6 and M7 carry power only as minimum-width via landings, and the rule
        check counts spacing to each kept track.
-     - rules script on the routed database, with a planted strap; sign-off
-       ``ir``
+     - the grid is built so (run r04); the rules script on the routed
+       database and sign-off ``ir`` are not run yet
    * - R8
      - medium
      - The stage budget left out skew and clock OCV, so a path at -50 ps with
        ideal clocks misses by about 155 ps after the tree.
      - The RTL is pipelined for about 800 ps at SS, and placed timing is
        judged with 110 ps of setup uncertainty.
-     - placed timing at SS, recorded in ``runs/``
+     - placed timing at SS, run r04 (WNS -10.5 ps)
    * - R9
      - medium
      - North and south port registers of ``clk_core`` can sit 70 ps apart within
        the skew limit, which puts an interface 52 ps off its mean.
      - Port registers are balanced to within 30 ps of their interface's mean
        after the tree.
-     - sign-off ``clocks``; the project's skew script per interface
+     - sign-off ``clocks`` and the project's skew script per interface,
+       not run yet (no clock tree)
    * - R10
      - medium
      - With the macro row centred, the south band holds more than half of the
        cells in less than a third of the area.
      - The row sits north of centre with an 18 um north band and a 38 um
        south band.
-     - placement density and congestion maps, recorded in ``runs/``
+     - the placed picture of run r04; the congestion map comes with global
+       routing, not run yet
    * - R11
      - medium
      - A pass ends with ``res_ready`` low, a resolved point of the next pass
@@ -113,7 +117,7 @@ in ``runs/`` gives their results.
        is still copying them, so a wrong entry can be written.
      - Transfer payloads are held in registers that no reset changes, so an
        abandoned transfer takes effect whole or not at all.
-     - bench ``reset_min`` (reset in each cycle of a transfer) and
+     - bench ``reset_sweep`` (reset in each cycle of a transfer) and
        ``fab_reset``
    * - S2
      - high
@@ -122,7 +126,10 @@ in ``runs/`` gives their results.
      - Each point uses the settings of its pass's head. Downstream units take
        a pass's settings when its head reaches them, and the transform takes
        no further head until they have.
-     - bench ``passes`` (settings changed with each commit, one-point passes)
+     - bench ``commits`` (passes of one and six points, each commit changing
+       ORIGIN, MAX_RESIDUAL and J_SHIFT). The run still passed on a copy of
+       the RTL whose Jacobian took the newest head's settings for every point,
+       so it does not yet show this case
    * - S3
      - high
      - After a core reset with KEEP_POSE set, points are transformed with a
@@ -136,7 +143,7 @@ in ``runs/`` gives their results.
        of step for good.
      - A beat that should be a header and is not is dropped on its own, until
        a header arrives, and FILL_DROPPED counts it.
-     - bench ``fill`` and ``core_reset``
+     - bench ``fill_misframe`` and ``core_reset``
    * - S5
      - medium
      - With ``res_ready`` low, a point held in resolve has no read-buffer place,

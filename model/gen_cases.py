@@ -666,6 +666,28 @@ def case_commits():
     case.wait_idle()
     case.read(wm.REG_POSE_SEQ, case.sequence)
     case.check_counters()
+
+    # settings that follow their pass: passes of one and six points back to back with KEEP_POSE
+    # off, each commit changing ORIGIN, MAX_RESIDUAL and J_SHIFT just after the head of the pass
+    # before, so the next head follows that pass's last point closely
+    case.set_ctrl(keep_pose=False)
+    variants = [base_pose(1 + n % 3, origin=(n * 700 - 2000, 300 - n * 250, 1024 + n * 90),
+                          max_residual=(8000, 600, 3000, 20000)[n % 4],
+                          j_shift=(0, 3, 7, 1)[n % 4])
+                for n in range(10)]
+    base = len(case.passes)
+    for n in range(10):
+        case.add_pass(sets[n][:1 + 5 * (n % 2)], [])
+    case.passes[base]["poses"] = [case.commit(variants[0])]
+    for n in range(9):
+        case.release(case.end_of(base + n + 1))
+        case.load_pose(variants[n + 1])
+        case.wait_points(case.passes[base + n]["first"] + 1)
+        case.wait_core(4)
+        case.passes[base + n + 1]["poses"] = [case.commit(wait=False)]
+    case.wait_passes()
+    case.wait_idle()
+    case.check_counters()
     case.end()
     return case
 

@@ -1,0 +1,24 @@
+Runs
+====
+
+The runs that decided something, newest last. Timing is at SS with ideal
+clocks and 110 ps of setup uncertainty unless a record says otherwise.
+Overflow, DRC counts and hold after the tree come with routing.
+
+====== ============== ========= ============ ========== ========== ======= ========= ========= =========
+Run    Stage reached  Commit    Cells        WNS (ps)   TNS (ps)   Hold    Overflow  DRC       Core
+                                                                   (ps)                        (um2)
+====== ============== ========= ============ ========== ========== ======= ========= ========= =========
+r01    synthesis      c15a313   135,336 syn  n/a        n/a        n/a     n/a       n/a       n/a
+r02    placement      336f58d   88,024       -754.1     -195,169   +11.7   n/a       n/a       49,862
+r02    placement      c8b858f   109,967      -283.1     -105,245   +11.7   n/a       n/a       53,862
+r03    synthesis      c8b858f   65,409 syn   +21 (pre)  0          n/a     n/a       n/a       n/a
+r04    placement      fd15fe5   71,649       -89.7      -246.7     +11.7   n/a       n/a       47,520
+r04    placement      fd15fe5   71,866       -89.7      -97.9      +11.7   n/a       n/a       47,520
+r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a       n/a       47,703
+====== ============== ========= ============ ========== ========== ======= ========= ========= =========
+
+"syn" marks a count of synthesized cells, and "pre" a timing run before
+placement. Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_timing_rtl.rst``, ``r04_placed_timing.rst``. The layout picture
+``placed.png`` is the last run of r04.
