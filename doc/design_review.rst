@@ -126,10 +126,9 @@ in ``runs/`` gives their results.
      - Each point uses the settings of its pass's head. Downstream units take
        a pass's settings when its head reaches them, and the transform takes
        no further head until they have.
-     - bench ``commits`` (passes of one and six points, each commit changing
-       ORIGIN, MAX_RESIDUAL and J_SHIFT). The run still passed on a copy of
-       the RTL whose Jacobian took the newest head's settings for every point,
-       so it does not yet show this case
+     - bench ``commits`` (passes of one and 48 points back to back, each
+       commit changing ORIGIN, MAX_RESIDUAL and J_SHIFT); it fails on a copy of
+       the RTL whose Jacobian takes the newest head's settings for every point
    * - S3
      - high
      - After a core reset with KEEP_POSE set, points are transformed with a

@@ -667,9 +667,10 @@ def case_commits():
     case.read(wm.REG_POSE_SEQ, case.sequence)
     case.check_counters()
 
-    # settings that follow their pass: passes of one and six points back to back with KEEP_POSE
+    # settings that follow their pass: passes of one and 48 points back to back with KEEP_POSE
     # off, each commit changing ORIGIN, MAX_RESIDUAL and J_SHIFT just after the head of the pass
-    # before, so the next head follows that pass's last point closely
+    # before. A long pass drains at the MAC's rate, so the next head is taken while its tail is
+    # still ahead of the Jacobian.
     case.set_ctrl(keep_pose=False)
     variants = [base_pose(1 + n % 3, origin=(n * 700 - 2000, 300 - n * 250, 1024 + n * 90),
                           max_residual=(8000, 600, 3000, 20000)[n % 4],
@@ -677,7 +678,7 @@ def case_commits():
                 for n in range(10)]
     base = len(case.passes)
     for n in range(10):
-        case.add_pass(sets[n][:1 + 5 * (n % 2)], [])
+        case.add_pass(sets[n] + sets[10 + n] if n % 2 else sets[n][:1], [])
     case.passes[base]["poses"] = [case.commit(variants[0])]
     for n in range(9):
         case.release(case.end_of(base + n + 1))
