@@ -12,27 +12,34 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![placed block](runs/placed.png)
 
-The picture is the placed database of run r04 (before clock tree and
-routing).
+The placed database of run r04 (run06), before clock tree and routing: the
+ten macros stand in one row north of centre, with the logic in the bands
+north and south of it.
 
-**Status: not signed off.** The design is placed at full size, and the clock
-tree, routing, GDS and the full sign-off run are still to come. Every open
-item is listed with its figure in `signoff/pending`.
+**Status: not signed off.** The design is placed at full size with placed
+timing within the plan's 50 ps. The clock tree, routing, GDS and the full
+sign-off run are the next pass, so every layout and timing check of the
+sign-off is still open. Each open item is listed with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | bench `+test=workload` |
-| Rate against peak (1000 N / 28) | at least 0.98 | 1.0046 | bench `+test=workload` |
-| Placed instances | about 50,000 planned, 100,000 ceiling | see runs table | r04 |
-| Placed WNS at SS, 110 ps uncertainty | above -50 ps | see runs table | r04 |
-| SLVT share of cells | at most 35% | see runs table | r04 |
-| Starting utilization | 48% | 48.0% | r04 |
-| Bench, coverage, mutants | pass | pass | `make ci` |
-| Clock skew, insertion delay (SS) | 80 ps, 350 ps | not built yet | |
-| Static IR drop per rail | 3% | not run yet | |
-| Kept tracks, trunk layers, padding on the routed database | zero violations | not routed yet | |
+| Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | bench `+test=workload` |
+| Rate against the peak 1000 N / 28 | at least 0.98 | 1.0046 | bench `+test=workload` |
+| Bench, coverage, mutants | pass | pass (lines, branches 90%; mutants over both bars) | `make ci` |
+| Placed clk_core WNS at SS, 110 ps uncertainty | above -50 ps | -10.5 ps (TNS -28.5 ps, 3 endpoints) | r04 |
+| Placed clk_fab, clk_noc WNS | above -50 ps | +339 ps, +240 ps | r04 |
+| Placed instances | about 50,000 planned, ceiling 100,000 | 70,551 (N = 4, the lowest allowed) | r04 |
+| SLVT share of cells | at most 35% | 4.1% | r04 |
+| Starting utilization | 48% | 48.0% (49.3% placed) | r04 |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 360 | r04 |
+| Clock skew, insertion delay at SS | 80 ps, 350 ps | no clock tree yet | |
+| Static IR drop per rail | 3% | not analysed yet | |
+| Kept tracks, trunk layers, padding (routed) | zero violations | not routed yet | |
+
+The outline is 311.04 x 156.60 um in run r04. It is not frozen yet.
 
 ## Layout of the repository
 
