@@ -137,9 +137,11 @@ Outline
 The outline is a 2:1 rectangle with its long side east-west, sized for 48%
 starting utilization (synthesized cells plus macros over the core area). The
 macros take 12,640 um2: eight ``fakeram_256x128`` of 16.72 x 84.00 um and
-two ``fakeram_256x64`` of 16.72 x 42.00 um. With about 6,000 um2 of
-synthesized cells the core is (12,640 + 6,000) / 0.48 = 38,800 um2, so
-278 x 139 um. The outline is fixed at RTL freeze from the synthesized area.
+two ``fakeram_256x64`` of 16.72 x 42.00 um. The plan assumed about 6,000
+um2 of cells. Synthesis at N = 4 gives 10,258 um2 (run r04), so the core is
+(12,640 + 10,258) / 0.48 = 47,700 um2, which is 308.88 x 154.44 um, in a die
+of 311.04 x 156.60 um. The outline is fixed at RTL freeze from the
+synthesized area.
 
 Macro row
 ~~~~~~~~~
@@ -153,8 +155,9 @@ height is 84 um, the height of a bank.
 
 The row sits north of centre. The south band holds the corner gather,
 interpolator, Jacobian, MAC columns, result output and the AHB slave, more
-than half of the logic, so it gets about 38 um and the north band, which
-holds the point input, the transform and the fill input, about 18 um. The
+than half of the logic, so it gets more height than the north band, which
+holds the point input, the transform and the fill input. The plan's 18 um
+and 38 um bands scale with the core to 21.84 um and 48.60 um in run r04. The
 ends of the row are left free for the NoC stages and for standard cells.
 
 Pins
@@ -240,8 +243,11 @@ Size
 ~~~~
 
 The plan put the block near 49,000 cells before scan, tree and repair at
-N = 7. The measured count per unit and the chosen N are recorded in the runs
-table.
+N = 7. The first synthesis gave 135,336 cells at N = 7 (run r01). After the
+arithmetic units were rebuilt on shared carry-save multipliers, synthesis
+gives 65,959 cells at N = 4 and placement 70,551 (run r04). N is 4, the
+value in the allowed range of 4 to 7 that comes nearest the plan, and it
+gives 143 M points/s. The count per unit is in the record of run r04.
 
 Vt
 ~~
