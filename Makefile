@@ -21,7 +21,7 @@ SETTINGS := flow/settings
 COMMON := $(SETTINGS)/common.tcl flow/libraries.tcl flow/parasitics.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-test early sim ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route check-floorplan check-floorplan-test early sim ci clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -31,6 +31,10 @@ floorplan_inputs := flow/floorplan.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS
 pdn_inputs := flow/pdn.tcl $(COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(BUILD)/floorplan.odb
 place_inputs := flow/place.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
   $(SETTINGS)/place.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/pdn.odb
+cts_inputs := flow/cts.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
+  $(SETTINGS)/cts.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/place.odb
+route_inputs := flow/route.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
+  $(SETTINGS)/route.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/cts.odb
 
 define content_stamp
 	@mkdir -p $(@D) $(LOGS)
@@ -46,6 +50,10 @@ $(BUILD)/pdn.stamp: $(pdn_inputs) FORCE
 	$(call content_stamp,$(pdn_inputs))
 $(BUILD)/place.stamp: $(place_inputs) FORCE
 	$(call content_stamp,$(place_inputs))
+$(BUILD)/cts.stamp: $(cts_inputs) FORCE
+	$(call content_stamp,$(cts_inputs))
+$(BUILD)/route.stamp: $(route_inputs) FORCE
+	$(call content_stamp,$(route_inputs))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -61,15 +69,23 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call TIMED,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | sed -e "/ODB-0227\|PDN-0110/d"
 
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+# Detailed routing runs inside this rule only when global routing passes its gate, and then writes route.odb
+$(BUILD)/groute.odb: $(BUILD)/route.stamp
+	$(call TIMED,route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | sed -e "/ODB-0227\|PDN-0110/d"
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/groute.odb
 
 # LATER STAGES
-# Clock tree, routing and finishing follow the same pattern: cts.tcl reads place.odb, route.tcl reads cts.odb,
-# finish.tcl reads route.odb, each behind its own content stamp.
-cts route finish signoff:
+# Finishing follows the same pattern: finish.tcl reads route.odb behind its own content stamp
+finish signoff:
 	@echo "$@: this stage has no script yet" >&2
 	@false
 
@@ -108,9 +124,49 @@ ci:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat tests/cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
-	$(MAKE) place check-floorplan check-floorplan-test early
+	$(MAKE) place check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck reset-xcheck-test
 
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# OWN CHECKS
+# They read the build folder and write only under build/owncheck, so they never start a flow stage
+OWNCHECK = build/owncheck/$(notdir $(BUILD))
+.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-test
+
+scan-shift:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/scan_shift.py --build $(BUILD) --out $(OWNCHECK)/scan_shift 2>&1 | tee $(OWNCHECK)/scan_shift.log
+
+# SI of the 100th flop of chain 5 is tied to scan_en in a copy of the database
+scan-shift-test:
+	@mkdir -p $(OWNCHECK)/tests
+	SCAN_DB=$(BUILD)/place.odb SCAN_BROKEN_DB=$(OWNCHECK)/tests/scan_broken.odb \
+	  $(OPENROAD) tests/cases/scan_break_chain.tcl > $(OWNCHECK)/tests/scan_break_chain.log 2>&1
+	@if python3 scripts/scan_shift.py --build $(BUILD) --db $(OWNCHECK)/tests/scan_broken.odb \
+	    --out $(OWNCHECK)/tests/scan_broken > $(OWNCHECK)/tests/scan_broken.log 2>&1; then \
+	  echo "scan_shift passed the broken chain 5"; exit 1; \
+	fi
+	@if ! grep -q "^FAIL chain 5 " $(OWNCHECK)/tests/scan_broken.log || [ $$(grep -c "^FAIL chain" $(OWNCHECK)/tests/scan_broken.log) != 1 ]; then \
+	  echo "scan_shift failed but did not name chain 5 alone, see $(OWNCHECK)/tests/scan_broken.log"; exit 1; \
+	fi
+	@echo "scan_shift failed on the broken chain as it should:"; grep "^FAIL chain" $(OWNCHECK)/tests/scan_broken.log
+
+reset-xcheck:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/reset_xcheck.py --build $(BUILD) --out $(OWNCHECK)/reset_xcheck 2>&1 | tee $(OWNCHECK)/reset_xcheck.log
+
+# The pt_ready flop of a copy of the netlist holds its own output instead of resetting
+reset-xcheck-test:
+	@mkdir -p $(OWNCHECK)/tests
+	python3 tests/cases/reset_drop_reset.py $(BUILD)/synth.v $(OWNCHECK)/tests/reset_broken.v
+	@if python3 scripts/reset_xcheck.py --build $(BUILD) --netlist $(OWNCHECK)/tests/reset_broken.v \
+	    --out $(OWNCHECK)/tests/reset_broken > $(OWNCHECK)/tests/reset_broken.log 2>&1; then \
+	  echo "reset_xcheck passed the netlist without the pt_ready reset"; exit 1; \
+	fi
+	@if ! grep -q "^FAIL pt_ready is unknown" $(OWNCHECK)/tests/reset_broken.log; then \
+	  echo "reset_xcheck failed but did not name pt_ready, see $(OWNCHECK)/tests/reset_broken.log"; exit 1; \
+	fi
+	@echo "reset_xcheck failed on the lost reset as it should:"; grep "^FAIL" $(OWNCHECK)/tests/reset_broken.log

@@ -1,0 +1,277 @@
+source flow/settings/common.tcl
+source flow/settings/scan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+set_thread_count $::env(THREADS)
+
+# CORNERS
+# Slow for setup and fast for hold. The SRAMs have one view, read into both corners, so the second read
+# warns that the library exists (STA-1140), and some FF cells carry arcs that their SS twins lack (STA-1111).
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+
+read_db $build_dir/place.odb
+set_dont_use $dont_use_cells
+source flow/parasitics.tcl
+source flow/timing.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PADDING
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE"} continue
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins >= $padding_min_signal_pins || [string match SDF* [$master getName]]} {
+      lappend padded [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a macro tree of their own, clocked well ahead of the flops. The SRAM clock
+# pins are taken off their net here and join the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um average
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter -apply_ndr none
+
+# ROOT BUFFERS
+# The SDC drives each clock port with a BUFx2, which took 67 ps and a 134 ps slew to reach a root buffer
+# placed at the centre of its tree. The root buffers are moved to the clock pin, so a BUFx12 drives that wire.
+set core_box [$block getCoreArea]
+foreach clock {clk_core clk_fab clk_noc} {
+  set pin_box [[$block findBTerm $clock] getBBox]
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    $inst setLocation [expr {max([$core_box xMin], [$pin_box xCenter] - [[$inst getMaster] getWidth] / 2)}] [$core_box yMin]
+  }
+}
+
+# TREE NETS
+# A trunk net drives only tree buffers, a leaf net reaches a register, a clock gate or an SRAM.
+# Only the leaves that hang from the root through buffers alone are candidates for the SRAMs.
+proc tree_walk {net gated} {
+  global trunk_nets ungated_leaves
+  if {$net eq "NULL"} return
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      tree_walk [[$inst findITerm Y] getNet] $gated
+      continue
+    }
+    set is_leaf 1
+    if {[regexp {^ICG} $master]} {
+      tree_walk [[$inst findITerm GCLK] getNet] 1
+    }
+  }
+  if {!$is_leaf} {
+    lappend trunk_nets $net
+  } elseif {!$gated} {
+    dict lappend ungated_leaves [$net getName] $net
+  }
+}
+set trunk_nets {}
+set root_leaves [dict create]
+foreach clock {clk_core clk_fab clk_noc} {
+  set ungated_leaves {}
+  tree_walk [[$block findBTerm $clock] getNet] 0
+  dict set root_leaves $clock [concat {*}[dict values $ungated_leaves]]
+}
+
+# SRAM LEAVES
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the same net as the nearest
+# ungated register leaf. Hanging the pin on that leaf itself put up to 56 um of wire and 50 ps on the SRAMs.
+set sram_index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm clock
+  set pin_box [$iterm getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set nearest ""
+  set nearest_distance inf
+  foreach net [dict get $root_leaves $clock] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf of $clock for [[$iterm getInst] getName]"
+  }
+  set sram [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[incr sram_index]]
+  set leaf [odb::dbNet_create $block clknet_sram_$sram_index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    $buffer setLocation [expr {[$macro_box xMin] - 2 * $dbu}] $pin_y
+  } else {
+    $buffer setLocation [expr {[$macro_box xMax] + $dbu}] $pin_y
+  }
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on %s, from the net of %s %.1f um away" $sram [$leaf getName] [$nearest getName] \
+    [expr {double($nearest_distance) / $dbu}]]
+}
+global_connect
+
+# TRUNK LAYERS
+# The clock layer range binds the non-leaf clock nets only, so global routing keeps the trunks on M6 and M7
+# while the leaves stay on the signal layers.
+foreach net $trunk_nets {
+  $net setSigType CLOCK
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set handle [open $report_dir/clock_trunks.txt w]
+foreach net $trunk_nets {
+  puts $handle [$net getName]
+}
+close $handle
+puts "[llength $trunk_nets] trunk nets on [join $trunk_layers -]"
+
+# PROPAGATED CLOCKS
+# The SDC is read again once the tree stands, so the port budgets count from the mean register arrival
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# LEGALIZATION AND REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build_dir/cts.odb
+
+# REPORTS
+source flow/report.tcl
+report_stage cts
+
+proc slack_by_clock {scene side} {
+  set rows {}
+  foreach clock {clk_core clk_fab clk_noc} {
+    set worst [find_timing_paths -path_group $clock -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $worst]} continue
+    set worst_slack [get_property [lindex $worst 0] slack]
+    set failing [find_timing_paths -path_group $clock -scenes $scene -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    lappend rows [format "%-10s %-6s %-5s %10.1f %12.1f %8d" $clock $scene $side $worst_slack $total [llength $failing]]
+  }
+  return $rows
+}
+
+# The latency of each clock pin, midway between early and late, in ps at each corner
+proc pin_latency {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    return {}
+  }
+  return [dict map {corner time} [dict get $found $clock] {sta::time_sta_ui $time}]
+}
+
+set handle [open $report_dir/cts_clocks.txt w]
+puts $handle [format "%-10s %-6s %-5s %10s %12s %8s" clock corner check wns_ps tns_ps failing]
+foreach row [concat [slack_by_clock slow max] [slack_by_clock fast min]] {
+  puts $handle $row
+}
+
+# Core skew and insertion delay at SS over every clk_core register and SRAM clock pin
+set register_pins [dict create]
+# Clock gates are no sinks of the tree, and a port that drives an enable must not count its gate
+foreach pin [sta::all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  dict set register_pins [get_full_name [$pin instance]] $pin
+}
+set core_latencies {}
+foreach pin [concat [dict values $register_pins] [lmap entry $sram_clock_pins {
+  sta::find_pin [[[lindex $entry 0] getInst] getName]/$macro_clock_pin}]] {
+  set latency [pin_latency $pin clk_core]
+  if {[dict exists $latency slow]} {
+    lappend core_latencies [dict get $latency slow]
+  }
+}
+set earliest [tcl::mathfunc::min {*}$core_latencies]
+set latest [tcl::mathfunc::max {*}$core_latencies]
+puts $handle ""
+puts $handle [format "clk_core at SS over %d sinks: insertion %.1f to %.1f ps, skew %.1f ps" \
+  [llength $core_latencies] $earliest $latest [expr {$latest - $earliest}]]
+
+# Port registers against their interface mean
+puts $handle ""
+puts $handle [format "%-8s %9s %-6s %10s %10s" interface registers corner mean_ps spread_ps]
+foreach {interface sides} $port_interfaces {
+  set registers {}
+  if {[llength [dict get $sides in]]} {
+    lappend registers {*}[get_fanout -from [get_ports [dict get $sides in]] -endpoints_only -only_cells -flat]
+  }
+  if {[llength [dict get $sides out]]} {
+    lappend registers {*}[get_fanin -to [get_ports [dict get $sides out]] -startpoints_only -only_cells -flat]
+  }
+  set by_corner [dict create]
+  set count 0
+  foreach register [lsort -unique [lmap cell $registers {get_full_name $cell}]] {
+    if {![dict exists $register_pins $register]} continue
+    set pin [dict get $register_pins $register]
+    dict for {clock_name corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      dict for {corner time} $corners {
+        dict lappend by_corner $corner [sta::time_sta_ui $time]
+      }
+    }
+    incr count
+  }
+  dict for {corner times} $by_corner {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+    set verdict [expr {$spread <= $port_spread_limit ? "" : "  over $port_spread_limit"}]
+    puts $handle [format "%-8s %9d %-6s %10.1f %10.1f%s" $interface $count $corner $mean $spread $verdict]
+  }
+}
+close $handle
+set handle [open $report_dir/cts_clocks.txt]
+puts [read $handle]
+close $handle

@@ -1,0 +1,25 @@
+# CLOCK TREE
+# LVT buffers only, as for the flops
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_estimate_layer M5
+set sink_cluster_size 24
+set sink_cluster_diameter 40
+set macro_clock_pin clk
+set trunk_layers {M6 M7}
+
+# REPAIR AFTER THE TREE
+set setup_margin 10
+set hold_margin 8
+set hold_buffer_percent 15
+
+# PORT REGISTERS
+# Each interface is the set of ports whose first or last register is balanced against the interface mean
+set port_interfaces {
+  pt      {in {pt_valid pt_data*}        out {pt_ready}}
+  fill    {in {fill_valid fill_data*}    out {fill_ready}}
+  res     {in {res_ready}                out {res_valid res_data*}}
+  noc_in  {in {noc_flit_in* noc_credit_in*} out {}}
+  noc_out {in {}                         out {noc_flit_out* noc_credit_out*}}
+}
+set port_spread_limit 30

@@ -1,0 +1,21 @@
+# GLOBAL ROUTING
+# Lower layers are derated hardest, since pin access crowds M2 and M3 and detailed routing slows most there.
+# M6 and M7 have already lost every fifth track, so they get little more.
+set layer_adjustments {
+  M2 0.50
+  M3 0.40
+  M4 0.25
+  M5 0.25
+  M6 0.10
+  M7 0.10
+}
+set congestion_iterations 50
+
+# TRUNK RULE
+# Double spacing on the trunk layers, at the minimum width that M6 and M7 allow
+set trunk_rule clock_trunk
+set trunk_spacing 0.064
+
+# DETAILED ROUTING GATE
+set route_setup_limit -50
+set antenna_iterations 3
