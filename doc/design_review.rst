@@ -93,16 +93,17 @@ in ``runs/`` gives their results.
        the skew limit, which puts an interface 52 ps off its mean.
      - Port registers are balanced to within 30 ps of their interface's mean
        after the tree.
-     - sign-off ``clocks`` and the project's skew script per interface,
-       not run yet (no clock tree)
+     - the port-register spread per interface in the clock stage's report
+       (run r05: res_ and NoC within 9 ps, pt_ 35.7 ps and fill_ 59.1 ps not
+       yet met); sign-off ``clocks`` not run yet
    * - R10
      - medium
      - With the macro row centred, the south band holds more than half of the
        cells in less than a third of the area.
      - The row sits north of centre with an 18 um north band and a 38 um
        south band.
-     - the placed picture of run r04; the congestion map comes with global
-       routing, not run yet
+     - the placed picture of run r04 and the global route of run r05 (no
+       overflow, M2 33% and M3 31% used)
    * - R11
      - medium
      - A pass ends with ``res_ready`` low, a resolved point of the next pass

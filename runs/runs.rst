@@ -16,9 +16,10 @@ r03    synthesis      c8b858f   65,409 syn   +21 (pre)  0          n/a     n/a  
 r04    placement      fd15fe5   71,649       -89.7      -246.7     +11.7   n/a       n/a       47,520
 r04    placement      fd15fe5   71,866       -89.7      -97.9      +11.7   n/a       n/a       47,520
 r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a       n/a       47,703
+r05    global route   ff2e8b9   81,136       -27.2      -547.6     -8.0    0         n/a       47,703
 ====== ============== ========= ============ ========== ========== ======= ========= ========= =========
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
 placement. Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_timing_rtl.rst``, ``r04_placed_timing.rst``. The layout picture
+``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``. The layout picture
 ``placed.png`` is the last run of r04.

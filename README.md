@@ -17,8 +17,9 @@ ten macros stand in one row north of centre, with the logic in the bands
 north and south of it.
 
 **Status: not signed off.** The design is placed at full size with placed
-timing within the plan's 50 ps. The clock tree, routing, GDS and the full
-sign-off run are the next pass, so every layout and timing check of the
+timing within the plan's 50 ps, and a first clock tree and global route
+exist (run r05). Detailed routing, GDS and the full sign-off run are the
+next pass, so every layout and timing check of the
 sign-off is still open. Each open item is listed with its figure in
 `signoff/pending`.
 
@@ -35,7 +36,9 @@ sign-off is still open. Each open item is listed with its figure in
 | SLVT share of cells | at most 35% | 4.1% | r04 |
 | Starting utilization | 48% | 48.0% (49.3% placed) | r04 |
 | Scan chains | one domain each, at most 360 flops | 34 chains, at most 360 | r04 |
-| Clock skew, insertion delay at SS | 80 ps, 350 ps | no clock tree yet | |
+| Clock skew, insertion delay at SS | 80 ps, 350 ps | 120.4 ps, 309.5 to 430.0 ps (not met) | r05 |
+| Port registers from their interface's mean | 30 ps | pt_ 35.7, fill_ 59.1 (not met); res_, NoC within 9 | r05 |
+| Global route overflow; setup, hold after it | 0; above -50 ps | 0; -27.2 ps at SS, -8.0 ps at FF | r05 |
 | Static IR drop per rail | 3% | not analysed yet | |
 | Kept tracks, trunk layers, padding (routed) | zero violations | not routed yet | |
 
