@@ -21,7 +21,7 @@ SETTINGS := flow/settings
 COMMON := $(SETTINGS)/common.tcl flow/libraries.tcl flow/parasitics.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place cts route check-floorplan check-floorplan-test early sim ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route groute droute eco finish gds check-floorplan check-floorplan-test early sim ci clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -29,12 +29,17 @@ all: place
 synth_inputs := flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl $(RTL_FILES)
 floorplan_inputs := flow/floorplan.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/floorplan.tcl $(BUILD)/synth.v
 pdn_inputs := flow/pdn.tcl $(COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(BUILD)/floorplan.odb
-place_inputs := flow/place.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+place_inputs := flow/place.tcl flow/fanout_tree.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
   $(SETTINGS)/place.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/pdn.odb
-cts_inputs := flow/cts.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
+cts_inputs := flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/cts.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/place.odb
 route_inputs := flow/route.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/route.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/cts.odb
+droute_inputs := flow/droute.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl $(BUILD)/groute.odb
+eco_inputs := flow/eco.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl \
+  $(SETTINGS)/eco.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/route.odb
+finish_inputs := flow/finish.tcl $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/route_eco.odb
+gds_inputs := $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/final.def
 
 define content_stamp
 	@mkdir -p $(@D) $(LOGS)
@@ -54,6 +59,14 @@ $(BUILD)/cts.stamp: $(cts_inputs) FORCE
 	$(call content_stamp,$(cts_inputs))
 $(BUILD)/route.stamp: $(route_inputs) FORCE
 	$(call content_stamp,$(route_inputs))
+$(BUILD)/droute.stamp: $(droute_inputs) FORCE
+	$(call content_stamp,$(droute_inputs))
+$(BUILD)/eco.stamp: $(eco_inputs) FORCE
+	$(call content_stamp,$(eco_inputs))
+$(BUILD)/finish.stamp: $(finish_inputs) FORCE
+	$(call content_stamp,$(finish_inputs))
+$(BUILD)/gds.stamp: $(gds_inputs) FORCE
+	$(call content_stamp,$(gds_inputs))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -71,23 +84,47 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | sed -e "/ODB-0227\|PDN-0110/d"
+	$(call TIMED,shift_hold) env MODE=shift DATABASE=$(BUILD)/cts_func.odb DATABASE_OUT=$@ \
+	  $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log | sed -e "/ODB-0227\|PDN-0110/d"
 
-# Detailed routing runs inside this rule only when global routing passes its gate, and then writes route.odb
 $(BUILD)/groute.odb: $(BUILD)/route.stamp
 	$(call TIMED,route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+$(BUILD)/route.odb: $(BUILD)/droute.stamp
+	$(call TIMED,droute) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log | grep -v "^\[INFO DRT-00\(8[0-9]\|9[0-9]\)\]"
+
+# Repair on extracted wires, then incremental routing of the nets it touched
+$(BUILD)/route_eco.odb: $(BUILD)/eco.stamp
+	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep -v "^\[INFO DRT-00\(8[0-9]\|9[0-9]\)\]"
+
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/finish.stamp
+	$(call TIMED,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | sed -e "/ODB-0227\|PDN-0110/d"
+
+# The stream takes its LEF paths relative to the DEF's folder, so the layer technology is written there
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD) --use-relative-paths
+	$(call TIMED,gds) env GDS_ALLOW_EMPTY="$$(sed -n 's/^set gds_allow_empty {\(.*\)}/\1/p' $(SETTINGS)/finish.tcl)" \
+	  klayout -zz -rd design_name=waiuku_icp -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	@if grep -q "^\[ERROR\]" $(LOGS)/gds.log; then rm -f $@; echo "GDS merge reported errors"; exit 1; fi
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/groute.odb
-
-# LATER STAGES
-# Finishing follows the same pattern: finish.tcl reads route.odb behind its own content stamp
-finish signoff:
-	@echo "$@: this stage has no script yet" >&2
-	@false
+route groute: $(BUILD)/groute.odb
+droute: $(BUILD)/route.odb
+eco: $(BUILD)/route_eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # CHECKS
 check-floorplan: $(BUILD)/place.odb
@@ -134,11 +171,12 @@ FORCE:
 # OWN CHECKS
 # They read the build folder and write only under build/owncheck, so they never start a flow stage
 OWNCHECK = build/owncheck/$(notdir $(BUILD))
-.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-test
+.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-rules check-rules-test check-figures check-figures-test
 
+SCAN_DB ?= $(BUILD)/place.odb
 scan-shift:
 	@mkdir -p $(OWNCHECK)
-	python3 scripts/scan_shift.py --build $(BUILD) --out $(OWNCHECK)/scan_shift 2>&1 | tee $(OWNCHECK)/scan_shift.log
+	python3 scripts/scan_shift.py --build $(BUILD) --db $(SCAN_DB) --out $(OWNCHECK)/scan_shift 2>&1 | tee $(OWNCHECK)/scan_shift.log
 
 # SI of the 100th flop of chain 5 is tied to scan_en in a copy of the database
 scan-shift-test:
@@ -170,3 +208,52 @@ reset-xcheck-test:
 	  echo "reset_xcheck failed but did not name pt_ready, see $(OWNCHECK)/tests/reset_broken.log"; exit 1; \
 	fi
 	@echo "reset_xcheck failed on the lost reset as it should:"; grep "^FAIL" $(OWNCHECK)/tests/reset_broken.log
+
+check-rules:
+	@mkdir -p $(OWNCHECK)
+	$(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(OWNCHECK)/check_rules.log | grep -v "^\[INFO"
+
+# An M6 strap 0.028 um from a kept track's wire, in a copy of the final database
+check-rules-test:
+	@mkdir -p $(OWNCHECK)/tests
+	RULES_DB=$(BUILD)/final.odb RULES_BROKEN_DB=$(OWNCHECK)/tests/kept_strap.odb \
+	  $(OPENROAD) tests/cases/plant_kept_strap.tcl > $(OWNCHECK)/tests/plant_kept_strap.log 2>&1
+	@if CHECK_DB=$(OWNCHECK)/tests/kept_strap.odb $(OPENROAD) scripts/check_rules.tcl > $(OWNCHECK)/tests/kept_strap.log 2>&1; then \
+	  echo "check_rules passed the planted strap"; exit 1; \
+	fi
+	@if ! grep -q "^FAIL no shape on or within spacing of a kept.*(1 of .*VDD M6" $(OWNCHECK)/tests/kept_strap.log; then \
+	  echo "check_rules failed but did not name the planted strap alone, see $(OWNCHECK)/tests/kept_strap.log"; exit 1; \
+	fi
+	@echo "check_rules failed on the planted strap as it should:"; grep "^FAIL no shape" $(OWNCHECK)/tests/kept_strap.log
+
+check-figures:
+	@mkdir -p $(OWNCHECK)
+	$(OPENROAD) scripts/check_figures.tcl 2>&1 | tee $(OWNCHECK)/check_figures.log | grep "^PASS\|^FAIL\|^INFO\|check_figures"
+
+# Buffers, inverters and two-input gates swapped to SLVT in a copy of the final database
+check-figures-test:
+	@mkdir -p $(OWNCHECK)/tests
+	FIGURES_DB=$(BUILD)/final.odb FIGURES_BROKEN_DB=$(OWNCHECK)/tests/slvt.odb \
+	  $(OPENROAD) tests/cases/plant_slvt.tcl > $(OWNCHECK)/tests/plant_slvt.log 2>&1
+	@if CHECK_DB=$(OWNCHECK)/tests/slvt.odb $(OPENROAD) scripts/check_figures.tcl > $(OWNCHECK)/tests/slvt.log 2>&1; then \
+	  echo "check_figures passed the SLVT-heavy copy"; exit 1; \
+	fi
+	@if ! grep -q "^FAIL SLVT" $(OWNCHECK)/tests/slvt.log; then \
+	  echo "check_figures failed but not on the SLVT share, see $(OWNCHECK)/tests/slvt.log"; exit 1; \
+	fi
+	@echo "check_figures failed on the SLVT-heavy copy as it should:"; grep "^FAIL SLVT" $(OWNCHECK)/tests/slvt.log
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command and the project's own checks, each at a fixed thread count,
+# since the tools repeat a result exactly only at the same count
+SIGNOFF_THREADS := 8
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) gds BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out build/signoff 2>&1 | tee $(LOGS)/signoff.log
+	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS)
+
+own-checks:
+	$(MAKE) check-floorplan check-floorplan-test check-rules check-rules-test check-figures check-figures-test \
+	  reset-xcheck reset-xcheck-test scan-shift-test BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb

@@ -75,6 +75,11 @@ foreach clock {clk_core clk_fab clk_noc} {
   }
 }
 
+# DELAY BUFFERS
+source flow/clock_balance.tcl
+set balance_clock clk_core
+puts "[remove_delay_buffers] delay buffers of the tree builder removed"
+
 # TREE NETS
 # A trunk net drives only tree buffers, a leaf net reaches a register, a clock gate or an SRAM.
 # Only the leaves that hang from the root through buffers alone are candidates for the SRAMs.
@@ -154,6 +159,52 @@ foreach entry $sram_clock_pins {
 }
 global_connect
 
+# PROPAGATED CLOCKS
+# The SDC is read again once the tree stands, so the port budgets count from the mean register arrival
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# CLOCK SLEW BEFORE BALANCE
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [upsize_clock_drivers $clock_slew_limit] over resized
+  puts "clock slew round $round: $over drivers with a sink over $clock_slew_limit ps, $resized resized"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+
+# LATENCY BALANCE
+set sinks [balance_sinks]
+lassign [latency_summary "before balance" $sinks] earliest latest
+set target $latest
+set port_points [port_points $sinks $port_interfaces]
+puts "[dict size $port_points] balance points hold port registers"
+set balance_index 0
+set step_estimate [dict create gate 18.0 leaf 25.0]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set added [balance_round $sinks $target $balance_window $step_estimate]
+  estimate_parasitics -placement
+  set sinks [balance_sinks]
+  latency_summary "balance round $round, $added buffers" $sinks
+  if {!$added} break
+}
+
+lassign [upsize_clock_drivers $clock_slew_limit] over resized
+puts "clock slew after balance: $over drivers with a sink over $clock_slew_limit ps, $resized resized"
+estimate_parasitics -placement
+latency_summary "after slew repair" [balance_sinks]
+
+# The port budgets follow the mean register arrival, which the balance has moved
+source flow/timing.tcl
+latency_summary "SDC read again" [balance_sinks]
+
+# TREE NETS AFTER BALANCE
+set trunk_nets {}
+foreach clock {clk_core clk_fab clk_noc} {
+  set ungated_leaves {}
+  tree_walk [[$block findBTerm $clock] getNet] 0
+}
+
 # TRUNK LAYERS
 # The clock layer range binds the non-leaf clock nets only, so global routing keeps the trunks on M6 and M7
 # while the leaves stay on the signal layers.
@@ -168,21 +219,21 @@ foreach net $trunk_nets {
 close $handle
 puts "[llength $trunk_nets] trunk nets on [join $trunk_layers -]"
 
-# PROPAGATED CLOCKS
-# The SDC is read again once the tree stands, so the port budgets count from the mean register arrival
-set ::clock_tree_built 1
-source flow/timing.tcl
-
 # LEGALIZATION AND REPAIR
 detailed_placement
 estimate_parasitics -placement
+latency_summary "legalized" [balance_sinks]
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
+latency_summary "setup repaired" [balance_sinks]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+latency_summary "hold repaired" [balance_sinks]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
 estimate_parasitics -placement
-write_db $build_dir/cts.odb
+# Shift-mode hold is repaired next, in a session of that mode, which writes cts.odb
+write_db $build_dir/cts_func.odb
 
 # REPORTS
 source flow/report.tcl

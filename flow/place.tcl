@@ -41,6 +41,12 @@ write_db $build_dir/place_global.odb
 # SCAN CHAINS
 source flow/scan.tcl
 
+# TEST INPUT TREES
+source flow/fanout_tree.tcl
+foreach port $test_tree_ports {
+  buffer_fanout_tree $port $test_tree_buffer $test_tree_fanout
+}
+
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports

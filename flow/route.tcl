@@ -76,6 +76,18 @@ puts "[llength $trunk_names] trunk nets under $trunk_rule"
 global_route -guide_file $build_dir/route.guide -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
+# REPAIR AFTER GLOBAL ROUTING
+# Timing is read from the global routes. The repaired cells are legalized and their nets routed again
+# incrementally, so the rest of the global route stands.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_passes 10
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
+check_placement -verbose
+
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so this finds nothing today.
 # It stays so that a kit update with rules is repaired rather than missed.
@@ -151,12 +163,9 @@ set handle [open $report_dir/groute_clocks.txt]
 puts [read $handle]
 close $handle
 
-# DETAILED ROUTING
-# Only a global route without overflow and with setup near closure is worth the hours that this takes
-if {$overflow > 0 || $setup_slack < $route_setup_limit} {
-  puts [format "detailed routing skipped: overflow %d, setup %.1f ps at SS" $overflow $setup_slack]
-  exit
-}
-# The layer range set for global routing binds here too, so no signal goes above M7
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_db $build_dir/route.odb
+# DETAILED ROUTING GATE
+# Only a global route without overflow and with setup near closure is worth the hours of detailed routing.
+# The detailed routing stage reads this verdict.
+set handle [open $report_dir/groute_gate.txt w]
+puts $handle [format "overflow %d setup_ps %.1f limit_ps %.1f" $overflow $setup_slack $route_setup_limit]
+close $handle

@@ -12,6 +12,7 @@ set trunk_layers {M6 M7}
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_percent 15
+set shift_hold_buffer_percent 5
 
 # PORT REGISTERS
 # Each interface is the set of ports whose first or last register is balanced against the interface mean
@@ -23,3 +24,27 @@ set port_interfaces {
   noc_out {in {}                         out {noc_flit_out* noc_credit_out*}}
 }
 set port_spread_limit 30
+
+# LATENCY BALANCE
+# Sinks are delayed into a window below the latest sink. The window leaves room under the skew limit for the
+# difference between placement estimates and extracted wires.
+set balance_rounds 8
+set balance_window 45.0
+set balance_port_window 20.0
+set balance_overshoot 3.0
+set balance_gate_buffer BUFx2_ASAP7_75t_L
+set balance_leaf_buffer BUFx8_ASAP7_75t_L
+
+# CLOCK SLEW
+# The sign-off limit is 60 ps at TT, about 75 ps at SS
+set clock_slew_limit 62.0
+set clock_upsize {
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  {} {}
+}

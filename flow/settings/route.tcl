@@ -19,3 +19,9 @@ set trunk_spacing 0.064
 # DETAILED ROUTING GATE
 set route_setup_limit -50
 set antenna_iterations 3
+
+# REPAIR AFTER GLOBAL ROUTING
+# Hold is repaired with margin here, since routed parasitics move it by a few ps either way
+set route_setup_margin 5
+set route_hold_margin 6
+set route_hold_buffer_percent 5

@@ -1,0 +1,56 @@
+source flow/settings/common.tcl
+source flow/settings/scan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+set_thread_count $::env(THREADS)
+
+# CORNERS
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(DATABASE)
+set_dont_use $dont_use_cells
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# SCAN SHIFT HOLD
+# Functional mode leaves the scan inputs and every SI pin untimed, so shift is repaired in this session of its
+# own. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so each gate's SE is taken
+# as 0 here, which times the registers behind the gates as well.
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {[llength $gates]} {
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+}
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE"} continue
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins >= $padding_min_signal_pins || [string match SDF* [$master getName]]} {
+      lappend padded [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
+estimate_parasitics -placement
+puts [format "shift hold before repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $shift_hold_buffer_percent
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "shift hold after repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $::env(DATABASE_OUT)
