@@ -140,8 +140,12 @@ macros take 12,640 um2: eight ``fakeram_256x128`` of 16.72 x 84.00 um and
 two ``fakeram_256x64`` of 16.72 x 42.00 um. The plan assumed about 6,000
 um2 of cells. Synthesis at N = 4 gives 10,258 um2 (run r04), so the core is
 (12,640 + 10,258) / 0.48 = 47,700 um2, which is 308.88 x 154.44 um, in a die
-of 311.04 x 156.60 um. The outline is fixed at RTL freeze from the
-synthesized area.
+of 311.04 x 156.60 um.
+
+The RTL is frozen, and with it the outline: the die is 311.04 um wide
+(east-west) and 156.60 um high, with a 1.08 um margin around a core of
+308.88 x 154.44 um. The floorplan check fails on any other die size. A
+change to the RTL from here on goes through an ECO on the frozen database.
 
 Macro row
 ~~~~~~~~~

@@ -136,6 +136,7 @@ proc balance_round {sinks target window step_estimate} {
     set earliest [tcl::mathfunc::min {*}$latencies]
     set latest [tcl::mathfunc::max {*}$latencies]
     lassign $point kind name
+    if {$::balance_scope eq "ports" && ![dict exists $::port_points $point]} continue
     set floor [expr {$target - ([dict exists $::port_points $point] ? $::balance_port_window : $window)}]
     if {$earliest >= $floor} continue
     set step [expr {[dict exists $step_estimate $kind] ? [dict get $step_estimate $kind] : 20.0}]

@@ -78,7 +78,9 @@ foreach clock {clk_core clk_fab clk_noc} {
 # DELAY BUFFERS
 source flow/clock_balance.tcl
 set balance_clock clk_core
-puts "[remove_delay_buffers] delay buffers of the tree builder removed"
+if {$balance_scope eq "all"} {
+  puts "[remove_delay_buffers] delay buffers of the tree builder removed"
+}
 
 # TREE NETS
 # A trunk net drives only tree buffers, a leaf net reaches a register, a clock gate or an SRAM.
@@ -176,9 +178,14 @@ for {set round 1} {$round <= 3} {incr round} {
 # LATENCY BALANCE
 set sinks [balance_sinks]
 lassign [latency_summary "before balance" $sinks] earliest latest
-set target $latest
 set port_points [port_points $sinks $port_interfaces]
 puts "[dict size $port_points] balance points hold port registers"
+set target $latest
+if {$balance_scope eq "ports"} {
+  set target [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter [point_latencies $sinks] script {point latencies} {
+    dict exists $port_points $point}]]]]
+}
+puts [format "balance target %.1f ps" $target]
 set balance_index 0
 set step_estimate [dict create gate 18.0 leaf 25.0]
 for {set round 1} {$round <= $balance_rounds} {incr round} {

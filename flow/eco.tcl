@@ -42,6 +42,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
 
+# ROUTING LAYERS
+# As in the route stage, so the incremental global route sees the same capacities and clock layers
+set tech [ord::get_db_tech]
+set clock_range [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]-[[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]
+set_routing_layers -signal [join $signal_layers -] -clock $clock_range
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # EXTRACTION
 # The routed wires are extracted with the platform's rules and read into both corners
 define_process_corner -ext_model_index 0 X
@@ -55,6 +64,16 @@ proc slack_line {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 puts [slack_line "routed"]
+
+# NOTHING TO REPAIR
+# A clean routed database passes through unchanged, so no incremental routing disturbs it
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "no repair needed"
+  write_db $build_dir/route_eco.odb
+  exit
+}
 
 # PLACEMENT BEFORE REPAIR
 set before [dict create]
@@ -89,7 +108,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "[dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion
 check_placement -verbose
 
 # DETAILED ROUTING

@@ -79,7 +79,9 @@ foreach net_name {VDD VSS} {
     }
     set x [lindex $columns 0]
     foreach bar $mesh {
-      lassign $bar - bar_low - bar_high
+      lassign $bar bar_x_low bar_low bar_x_high bar_high
+      # The mesh ends short of the core's sides, so a strap there has no bar above it
+      if {$x - 27 < $bar_x_low || $x + 27 > $bar_x_high} continue
       set rows [track_positions [expr {max($bar_low + 20, $y_low + 27)}] [expr {min($bar_high - 20, $y_high - 27)}]]
       set centre [expr {($bar_low + $bar_high) / 2}]
       set rows [lrange [lsort -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $centre] $rows] 0 [expr {$mesh_via_rows - 1}]]

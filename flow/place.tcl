@@ -42,6 +42,7 @@ write_db $build_dir/place_global.odb
 source flow/scan.tcl
 
 # TEST INPUT TREES
+estimate_parasitics -placement
 source flow/fanout_tree.tcl
 foreach port $test_tree_ports {
   buffer_fanout_tree $port $test_tree_buffer $test_tree_fanout

@@ -19,17 +19,19 @@ foreach lib [concat $fast_libs $macro_libs] {
 read_db $::env(DATABASE)
 set_dont_use $dont_use_cells
 source flow/parasitics.tcl
-set ::clock_tree_built 1
-source flow/timing.tcl
 
 # SCAN SHIFT HOLD
 # Functional mode leaves the scan inputs and every SI pin untimed, so shift is repaired in this session of its
 # own. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so each gate's SE is taken
-# as 0 here, which times the registers behind the gates as well.
+# as 0 here. That is set before the SDC is read, so the mean register arrival that the port budgets count
+# from includes the registers behind the gates.
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 if {[llength $gates]} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
 }
+set ::clock_tree_built 1
+source flow/timing.tcl
+
 set padded {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

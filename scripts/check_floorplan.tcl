@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE AND UTILIZATION
+# The outline is frozen with the RTL
+set die [$block getDieArea]
+lassign $frozen_outline frozen_width frozen_height
+result [expr {[microns [$die dx]] == [format %.3f $frozen_width] && [microns [$die dy]] == [format %.3f $frozen_height]}] \
+  "die is [microns [$die dx]] x [microns [$die dy]] um (frozen outline $frozen_width x $frozen_height um)"
 set aspect [expr {[$core dy] / double([$core dx])}]
 result [expr {abs($aspect - $core_aspect) < 0.01}] "core is [microns [$core dx]] x [microns [$core dy]] um, height to width [format %.3f $aspect] (target $core_aspect)"
 set used 0.0

@@ -27,7 +27,11 @@ set port_spread_limit 30
 
 # LATENCY BALANCE
 # Sinks are delayed into a window below the latest sink. The window leaves room under the skew limit for the
-# difference between placement estimates and extracted wires.
+# difference between placement estimates and extracted wires. Balancing every branch at SS by delay buffers
+# left up to 145 ps of skew at FF, where wires count for more than cells, and over 16,000 hold buffers
+# (run r06). The stock tree is therefore kept, and only the branches that hold port registers are delayed
+# into the window below the latest port register.
+set balance_scope ports
 set balance_rounds 8
 set balance_window 45.0
 set balance_port_window 20.0
