@@ -36,7 +36,7 @@ cts_inputs := flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/timin
 route_inputs := flow/route.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/route.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/cts.odb
 droute_inputs := flow/droute.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl $(BUILD)/groute.odb
-eco_inputs := flow/eco.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl \
+eco_inputs := flow/eco.tcl flow/extract.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl \
   $(SETTINGS)/eco.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/route.odb
 finish_inputs := flow/finish.tcl $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/route_eco.odb
 gds_inputs := $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/final.def

@@ -37,8 +37,8 @@ in ``runs/`` gives their results.
        pass is wrong.
      - Every clock gate is held open while its unit is in reset, and the
        reset synchronizers run on ungated clocks.
-     - bench ``core_reset``; the sign-off gate simulation from random and
-       all-ones starts is not run yet
+     - bench ``core_reset``; sign-off ``gatesim`` on the routed netlist from
+       random and all-ones starts (runs r06 and r07, pass)
    * - R3
      - high
      - The fabric's internal reset outlasts ``rst_fab_n`` by a few cycles, so a
@@ -78,8 +78,10 @@ in ``runs/`` gives their results.
        overlap check alone passes a strap that breaks the SoC route's spacing.
      - M6 and M7 carry power only as minimum-width via landings, and the rule
        check counts spacing to each kept track.
-     - the grid is built so (run r04); the rules script on the routed
-       database and sign-off ``ir`` are not run yet
+     - the rules script on the routed database, which fails on a planted
+       strap 0.028 um from a kept track (run r07: no shape near a kept track
+       among 54,229 on M6 and M7); sign-off ``ir`` (run r07: VDD 1.43%,
+       VSS 1.08%)
    * - R8
      - medium
      - The stage budget left out skew and clock OCV, so a path at -50 ps with
@@ -93,9 +95,10 @@ in ``runs/`` gives their results.
        the skew limit, which puts an interface 52 ps off its mean.
      - Port registers are balanced to within 30 ps of their interface's mean
        after the tree.
-     - the port-register spread per interface in the clock stage's report
-       (run r05: res_ and NoC within 9 ps, pt_ 35.7 ps and fill_ 59.1 ps not
-       yet met); sign-off ``clocks`` not run yet
+     - sign-off ``clocks`` (run r06: 57.0 ps from the mean, failed; run r07
+       after the port-branch balance: pass); the clock stage's report per
+       interface (run r07: pt_ 12.6 ps, res_ 19.7 ps, NoC within 7 ps, and
+       fill_ 37.3 ps, over the plan's 30 ps)
    * - R10
      - medium
      - With the macro row centred, the south band holds more than half of the

@@ -10,39 +10,48 @@ through two register stages each way. The block is one flat level,
 `waiuku_icp`, in ASAP7, with a 1.0 GHz core clock at SS, a 400 MHz AHB-Lite
 fabric clock and a 1.0 GHz NoC clock.
 
-![placed block](runs/placed.png)
+![routed block](runs/routed.png)
 
-The placed database of run r04 (run06), before clock tree and routing: the
-ten macros stand in one row north of centre, with the logic in the bands
-north and south of it.
+The routed block of run r07: the ten macros stand in one row north of
+centre, with the logic in the bands north and south of it. The picture shows
+M3, M4 and M7, since the 288-bit NoC link on M6 covers the whole die.
 
-**Status: not signed off.** The design is placed at full size with placed
-timing within the plan's 50 ps, and a first clock tree and global route
-exist (run r05). Detailed routing, GDS and the full sign-off run are the
-next pass, so every layout and timing check of the
-sign-off is still open. Each open item is listed with its figure in
-`signoff/pending`.
+**Status: not signed off.** The block is routed at full size, with a GDS,
+and every check of the sign-off has run on it (run r07): 29 of the 34
+checks pass or do not apply. Routing (one M4 marker beside the stacked
+directory SRAMs), slack (shift-mode hold), clocks (clock slew at TT),
+electrical (the `scan_en` tree's top level) and record stand open in
+`signoff/pending` with their figures, together with the project's own
+checks that are not met.
+
+**RTL freeze.** The RTL is frozen, and with it the outline: the die is
+311.04 um wide and 156.60 um high (core 308.88 x 154.44 um). The floorplan
+check fails on any other die size, and later changes go through an ECO on
+the frozen database.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | bench `+test=workload` |
-| Rate against the peak 1000 N / 28 | at least 0.98 | 1.0046 | bench `+test=workload` |
-| Bench, coverage, mutants | pass | pass (lines, branches 90%; mutants over both bars) | `make ci` |
-| Placed clk_core WNS at SS, 110 ps uncertainty | above -50 ps | -10.5 ps (TNS -28.5 ps, 3 endpoints) | r04 |
-| Placed clk_fab, clk_noc WNS | above -50 ps | +339 ps, +240 ps | r04 |
-| Placed instances | about 50,000 planned, ceiling 100,000 | 70,551 (N = 4, the lowest allowed) | r04 |
-| SLVT share of cells | at most 35% | 4.1% | r04 |
-| Starting utilization | 48% | 48.0% (49.3% placed) | r04 |
-| Scan chains | one domain each, at most 360 flops | 34 chains, at most 360 | r04 |
-| Clock skew, insertion delay at SS | 80 ps, 350 ps | 120.4 ps, 309.5 to 430.0 ps (not met) | r05 |
-| Port registers from their interface's mean | 30 ps | pt_ 35.7, fill_ 59.1 (not met); res_, NoC within 9 | r05 |
-| Global route overflow; setup, hold after it | 0; above -50 ps | 0; -27.2 ps at SS, -8.0 ps at FF | r05 |
-| Static IR drop per rail | 3% | not analysed yet | |
-| Kept tracks, trunk layers, padding (routed) | zero violations | not routed yet | |
-
-The outline is 311.04 x 156.60 um in run r04. It is not frozen yet.
+| Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | r07 sign-off |
+| Rate against the peak 1000 N / 28 | at least 0.98 | 1.0046 | r07 sign-off |
+| Bench, coverage, mutants | pass | pass (lines, branches 90%; mutants over both bars) | r07 sign-off, `make ci` |
+| Gate simulation, equivalence, RTL match | pass | pass | r07 sign-off |
+| Setup at SS, extracted (func) | 0 ps | +21.2 ps | r07 sign-off |
+| Hold, every mode and corner | 0 ps | -2.5 ps func FF (6 endpoints); -27.8 ps in shift (not met) | r07 sign-off |
+| Port registers from their clock's mean | 50 ps (sign-off), 30 ps per interface (plan) | sign-off passes; fill_ 37.3 ps per interface (not met) | r07 |
+| Clock slew at TT | 60 ps | 76.7 ps on 46 pins (not met) | r07 sign-off |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 120.3 ps, 288.8 to 409.1 ps (not met) | r07 figures script, extracted |
+| Static IR drop per rail | 3% | VDD 1.43%, VSS 1.08% | r07 sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | pass; pass | r07 sign-off |
+| Router markers | 0 | 1 (M4, beside u_dir1) | r07 sign-off |
+| Kept tracks, padding (routed) | zero violations | 0 of 54,229 M6/M7 shapes; 0 of 18,926 padded cells | r07 rules script |
+| Clock-trunk wire on M6-M7 | all | 31.5 um in 49 pieces below M6 (not met) | r07 rules script |
+| Placed instances | about 50,000 planned, ceiling 100,000 | 71,070 placed, 85,425 after tree and hold repair | r07 |
+| SLVT share of cells | at most 35% | 3.9% | r07 |
+| Starting utilization | 48% | 48.4% | r07 |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 360, all shift | r07 |
+| Power at the workload | (reported) | 87.6 mW | r07 sign-off |
 
 ## Layout of the repository
 
@@ -54,7 +63,7 @@ The outline is 311.04 x 156.60 um in run r04. It is not frozen yet.
 | `tests/cases/` | vectors generated by `model/gen_cases.py`, and the inputs of the flow checks' own tests |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, shared `common.sdc`) |
 | `flow/` | the Tcl flow, one script per stage, with its settings by stage in `flow/settings/` |
-| `scripts/` | the floorplan and scan check, the layout picture and the simulation script |
+| `scripts/` | the floorplan, rules and figures checks, the scan shift and reset checks, the layout picture and the simulation script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the runs table, a record of each deciding run, and the layout picture |
@@ -62,9 +71,10 @@ The outline is 311.04 x 156.60 um in run r04. It is not frozen yet.
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
-command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, Python 3 and GNU make, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+command), Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator,
+Icarus Verilog, Python 3 and GNU make, with the ASAP7 platform and the
+`util` scripts of OpenROAD-flow-scripts under `$FLOW_HOME` (the GDS merge
+uses its `def2stream.py` where it lies).
 
 ## Test
 
@@ -75,13 +85,26 @@ The test command, which CI runs, is
 It runs `signoff run signoff/waiuku_icp.toml --only lock,design,bench,coverage,mutants`,
 the reference model's own cases, the flow from synthesis through placement,
 the floorplan and scan check on the placed database with its bad-input tests,
-and `signoff run --early` on the placed database.
+`signoff run --early` on the placed database, the scan shift simulation and
+the four-state reset check, each with its bad-input test.
+
+`make signoff` builds the block to GDS and the hand-off views at 8 threads,
+runs the whole `signoff run`, and then the project's own checks on the final
+database. Each own check is also run on a planted fault and must fail there.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow up to that stage, in `build/flow` |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make synth`, `make place`, `make cts`, `make route` | the flow up to that stage, in `build/flow` (`BUILD=` for another folder) |
+| `make droute`, `make eco`, `make finish`, `make gds` | detailed routing, the repair on extracted wires, fill, and the GDS |
+| `make views` | LEF, SPEF, SDC, netlist and a Liberty view for each corner, each corner in a session of its own |
+| `make check-floorplan` | the floorplan, frozen outline and scan check on the placed database |
+| `make check-rules` | kept tracks, clock-trunk layers and padding on the routed database |
+| `make check-figures` | starting utilization, SLVT share, clk_core skew and insertion on extracted wires |
+| `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain, and the four-state reset check |
 | `make early` | `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one bench run in Verilator |
+
+The stages rerun when the content of their inputs changes. Runs repeat
+exactly only at a fixed thread count.
