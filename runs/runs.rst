@@ -18,7 +18,7 @@ r04    placement      fd15fe5   71,866       -89.7      -97.9      +11.7   n/a  
 r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a       n/a       47,703
 r05    global route   ff2e8b9   81,136       -27.2      -547.6     -8.0    0         n/a       47,703
 r06    sign-off       ff2e8b9   81,136       +13.3      0          -89.5   0         98        47,703
-r07    sign-off       14a7151   85,425       +21.2      0          -27.8   0         0         47,703
+r07    sign-off       d777b54   85,425       +21.2      0          -27.8   0         0         47,703
 ====== ============== ========= ============ ========== ========== ======= ========= ========= =========
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -28,3 +28,6 @@ the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, `
 ``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``,
 ``r06_first_route_signoff.rst``, ``r07_routed_block.rst``. The layout picture
 ``placed.png`` is the last run of r04, and ``routed.png`` is run r07.
+``signoff.csv`` holds the main figures of run r07's sign-off, as written by
+``signoff run --record``, and the sign-off's ``record`` check compares later
+runs with it.

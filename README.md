@@ -17,12 +17,12 @@ centre, with the logic in the bands north and south of it. The picture shows
 M3, M4 and M7, since the 288-bit NoC link on M6 covers the whole die.
 
 **Status: not signed off.** The block is routed at full size, with a GDS,
-and every check of the sign-off has run on it (run r07): 29 of the 34
-checks pass or do not apply. Routing (one M4 marker beside the stacked
-directory SRAMs), slack (shift-mode hold), clocks (clock slew at TT),
-electrical (the `scan_en` tree's top level) and record stand open in
-`signoff/pending` with their figures, together with the project's own
-checks that are not met.
+and the whole sign-off has run on it (run r07): the verdict is SIGNOFF OPEN,
+with 24 checks passed, 6 not applicable and 4 open. Routing (one M4 marker
+beside the stacked directory SRAMs), slack (hold), clocks (clock slew at TT)
+and electrical (the `scan_en` tree's top level) stand in `signoff/pending`
+with their figures, together with the project's own checks that are not
+met.
 
 **RTL freeze.** The RTL is frozen, and with it the outline: the die is
 311.04 um wide and 156.60 um high (core 308.88 x 154.44 um). The floorplan
