@@ -168,6 +168,14 @@ the first of these outcomes:
 Otherwise the walk reads DIR1[next]. The block keeps a table of recently
 found bricks, which changes the speed of a look-up and never its outcome.
 
+A new WALK_LIMIT applies to every walk that starts after the CTRL value has
+reached the core. A walk already in flight ends under the limit it started
+with, and its point uses that outcome. No brick found under the old limit
+answers a later look-up, because the table is cleared once that walk has
+ended. A change made while a pass runs can therefore fall between two points
+of the pass, or between two bricks of one point. Software that needs one
+limit for a whole pass writes CTRL while no pass is running.
+
 Brick pool
 ~~~~~~~~~~
 
@@ -419,6 +427,8 @@ AHB access during a reset        wait states during the fabric's internal
                                  reset; ERROR for COMMIT and DIR_CMD while the
                                  core is in reset
 CTRL write during a transfer     carried out; CTRL has its own path
+WALK_LIMIT change and a walk     the walk in flight keeps its limit, and the
+                                 new one applies from the next walk
 ================================ =============================================
 
 Resets

@@ -65,6 +65,15 @@ follows DIR1 one entry a cycle. The compare logic sits at the directory
 macros' pins because a step is a macro read, a 39-bit compare and a next
 pointer select in one cycle.
 
+A change of WALK_LIMIT clears the table, and the walk logic sees it by
+comparing the core's copy of the limit with its value one cycle earlier. The
+walk in flight at that time keeps its own limit, so the clear is held in a
+pending bit until the walk has ended. It then falls in the cycle where resolve
+inserts that walk's brick, and the table gives the clear priority over the
+insert. Resolve waits for its walk, so there is at most one walk in flight
+and no look-up while the clear is pending. The clear comes from registers
+through the 8-bit compare and two gates, apart from the chain step.
+
 From the corner address register the pool read takes four cycles: the
 per-bank address registers beside each bank, the macro read, the lane-select
 register beside each bank, and the corner registers at the interpolator after
@@ -246,12 +255,93 @@ at opposite ends of the die.
 Size
 ~~~~
 
-The plan put the block near 49,000 cells before scan, tree and repair at
-N = 7. The first synthesis gave 135,336 cells at N = 7 (run r01). After the
-arithmetic units were rebuilt on shared carry-save multipliers, synthesis
-gives 65,959 cells at N = 4 and placement 70,551 (run r04). N is 4, the
-value in the allowed range of 4 to 7 that comes nearest the plan, and it
-gives 143 M points/s. The count per unit is in the record of run r04.
+The requirements estimate about 50,000 placed instances, with a ceiling of
+100,000. The estimate was made at N = 7, before the first synthesis.
+N is now 4, the lowest value of its range of 4 to 7, so no choice of N
+brings the block nearer. We therefore plan the size from what the function
+needs at N = 4. Nothing in the counts below is padding, and no function has
+been cut to reach them.
+
+The synthesis of run r07 gives 65,949 standard cells and the ten SRAM
+macros. Of these cells, 11,127 are flops. The ASAP7 flops, like the SDFH
+scan flops that replace them one for one, have only an inverted output, and
+5,061 of the 7,372 inverters in the netlist sit on a flop output. The
+multiplier counts in parentheses come from a repeat of this synthesis that
+also reports each module before flattening, and whose netlist is identical
+to that of run r07.
+
+========================= ======= ====== =================================================
+Unit                      Cells   Flops  Needed for
+========================= ======= ====== =================================================
+point input               292     104    main and skid registers of 49 bits on ``pt_*``
+pose transform            10,002  657    two carry-save product trees (5,767) for the
+                                         nine 16 x 20 products in two cycles, voxel index,
+                                         range and lever checks against per-pass bounds
+pose-per-pass sequencing  852     417    active pose and head settings
+brick resolve, queue      856     236    key split, slot of each key, waiting points
+recent-brick table        1,990   724    16 entries of 39-bit key and 5-bit slot, with
+                                         16 key compares
+directory walk            779     101    DIR read register, 39-bit compare and next
+                                         pointer select at the directory macros' pins
+bank read, 8 banks        2,272   256    address and lane-select registers beside each
+                                         bank, 8-to-1 lane select of 16 bits
+corner gather             1,336   82     corner address register, un-permute by parity
+read buffer               2,850   1,643  six reserved places, each a point with its
+                                         eight corners
+brick fill                384     142    header check, 128-bit beat register
+interpolator              8,855   881    six carry-save multipliers (4,417) for the
+                                         separable lerps, stage registers
+residual and Jacobian     11,686  798    three 25 x 21 multipliers (5,868) for the
+                                         lever-arm cross product, final adds, shift of
+                                         the seven values by ``j_shift``, clamp
+accumulator               16,626  2,613  four 22 x 22 MAC columns (5,916), 28 totals of
+                                         64 bits (1,792 flops), four saturating 64-bit
+                                         adds, operand select
+result output             714     172    result register and skid, 30-beat sequence
+fabric side, crossings    5,210   1,715  AHB slave, registers with the committed pose
+                                         (397 flops), the four-phase pose crossing with
+                                         the pose on both sides (826 flops), status
+                                         mirror, reset synchronizers
+NoC pass-through          1,168   584    two stages each way of 288 + 4 bits, and an
+                                         inverter on each flop
+other                     77      2      fabric copy of the core reset, ties and buffers
+                                         added after flattening, fetch glue
+total                     65,949  11,127
+========================= ======= ====== =================================================
+
+The residual and Jacobian (11,686 against 4,000) and the interpolator (8,855
+against 5,000) exceed the per-unit split of the estimate (run r01) the most.
+
+From synthesis on, the flow adds 19,476 cells. Run r07 measured the steps
+below in its databases. Tap cells (6,890) and the macros are not counted.
+
+=============================================== ======== ========
+Step, run r07                                   Change   Cells
+=============================================== ======== ========
+synthesis                                                65,949
+synthesis buffers removed before placement      -3,637
+buffers of the timing-driven global placement   +6,653
+``scan_en`` tree in two levels                  +519
+port buffers (559 inputs, 427 outputs)          +986
+tie cells, one for each load                    +327
+design repair (slew, capacitance, long wires)   +90
+setup repair (173 buffers, 10 clones)           +183
+placed                                                   71,070
+clock tree                                      +1,561
+setup repair after the tree                     +14
+hold repair in ``func`` at FF                   +9,207
+hold repair in ``shift``                        +3,356
+repair after global route (192 hold buffers)    +217
+after tree and repair                                    85,425
+=============================================== ======== ========
+
+The clock tree holds 1,037 buffers (10 of them SRAM leaf buffers), 454 dummy
+loads and 70 delay buffers, of which 15 balance the port registers.
+
+The planned size at N = 4 is therefore about 66,000 cells after synthesis,
+71,000 placed and 85,500 after the clock tree and hold repair. This is the
+count that the function needs at N = 4, and it stays below the ceiling of
+100,000.
 
 Vt
 ~~

@@ -47,6 +47,11 @@ HEAD_MARGIN = 8
 
 HEADER_WORDS = 8
 
+# Depth of the key that a walk is still reading when WALK_LIMIT changes. The walk lasts 64 core
+# cycles, and CTRL is written 24 core cycles after its point is taken, so the new value reaches
+# the core with a wide margin on both sides.
+TAIL_DEPTH = 64
+
 
 def op(code, fields=0):
     return (code << 56) | fields
@@ -226,11 +231,14 @@ class Case:
 
     # settings and poses
 
-    def set_ctrl(self, keep_pose=None, walk_limit=None):
+    def set_ctrl(self, keep_pose=None, walk_limit=None, from_point=None):
+        """With from_point, the new WALK_LIMIT applies inside the last pass from that point on."""
         if keep_pose is not None:
             self.keep_pose = keep_pose
         if walk_limit is not None:
             self.walk_limit = walk_limit
+            if from_point is not None:
+                self.passes[-1]["limits"].append((from_point, walk_limit))
         self.write(wm.REG_CTRL, int(self.keep_pose) | (self.walk_limit << 8))
         self.wait_core(40)
 
@@ -382,7 +390,7 @@ class Case:
         if poses is None:
             poses = [self.commits[-1]]
         self.passes.append({"first": first, "length": len(sensor_points), "poses": list(poses),
-                            "walk_limit": self.walk_limit, "number": self.epoch_passes,
+                            "limits": [(first, self.walk_limit)], "number": self.epoch_passes,
                             "lost": False, "may_be_lost": False})
         self.epoch_passes += 1
         return len(self.passes) - 1
@@ -452,8 +460,8 @@ class Case:
                 if boundary <= n:
                     world += 1
             directory, pool = self.worlds[world]
-            totals.add(wm.point_outcome(pose, directory, pool, record["walk_limit"],
-                                        self.points[n]))
+            limit = [value for point, value in record["limits"] if point <= n][-1]
+            totals.add(wm.point_outcome(pose, directory, pool, limit, self.points[n]))
         sequence = 0 if pose.sequence is None else pose.sequence
         return totals.beats(sequence, record["number"]), totals
 
@@ -809,6 +817,33 @@ def case_directory():
         case.release()
         case.wait_passes()
         case.check_counters()
+    case.set_ctrl(walk_limit=16)
+    case.write(wm.REG_STATUS, wm.STATUS_WALK_ERROR)
+    case.check_counters()
+
+    # WALK_LIMIT lowered while a walk deep in a chain is in flight. The first point finds its
+    # brick under the old limit, and every later point must walk again and stop at the new one.
+    tail_key = head_keys(case, SCENE_KEYS)[12]
+    case.bury(tail_key, TAIL_DEPTH)
+    bx, by, _ = wm.brick_origin(tail_key)
+    tail_points = surface_points(pose, rng, [(bx * 256 + 300 + 150 * n, by * 256 + 500 + 100 * n)
+                                             for n in range(10)])
+    assert case.pass_keys(tail_points, pose) == {tail_key}
+    case.wait_idle()
+    case.set_ctrl(walk_limit=TAIL_DEPTH + 8)
+    first = case.add_pass(tail_points)
+    start_point = case.passes[first]["first"]
+    case.release(start_point + 1)
+    case.wait_points(start_point + 1)
+    case.wait_core(24)
+    case.set_ctrl(walk_limit=8, from_point=start_point + 1)
+    case.release()
+    case.wait_passes()
+    case.check_counters()
+    case.add_pass(tail_points)
+    case.release()
+    case.wait_passes()
+    case.check_counters()
     case.set_ctrl(walk_limit=16)
     case.write(wm.REG_STATUS, wm.STATUS_WALK_ERROR)
     case.check_counters()

@@ -294,6 +294,22 @@ class WholePoint(unittest.TestCase):
         self.assertEqual(outcome.reason, "missing")
         self.assertEqual(outcome.bricks, [key, other])
 
+    def test_limit_change_inside_a_pass(self):
+        # the brick is third in its chain; the second point walks again under a limit of 2
+        key = wm.brick_key(0, 0, 0)
+        directory = wm.Directory()
+        directory.write(0, wm.directory_hash(key), wm.directory_entry(1, 0, 7, last=False))
+        directory.write(1, 7, wm.directory_entry(2, 0, 9, last=False))
+        directory.write(1, 9, wm.directory_entry(key, 1))
+        pool = filled_pool(1, flat_brick(lambda x, y, z: 0))
+        pose = wm.Pose([[256, 0, 0], [0, 256, 0], [0, 0, 256]], [0, 0, 0],
+                       max_residual=0xFFFFF, lever_limit=0xFFFFFF)
+        points = [wm.make_point(300, 300, 300), wm.make_point(400, 400, 400, last=True)]
+        _, totals = wm.pass_result(pose, directory, pool, [16, 2], points, 0)
+        self.assertEqual((totals.accepted, totals.rejected, totals.walk_errors), (1, 1, 1))
+        _, totals = wm.pass_result(pose, directory, pool, 16, points, 0)
+        self.assertEqual((totals.accepted, totals.walk_errors), (2, 0))
+
 
 if __name__ == "__main__":
     unittest.main()

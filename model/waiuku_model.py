@@ -476,10 +476,14 @@ class PassTotals:
 
 
 def pass_result(pose, directory, pool, walk_limit, points, pass_number):
-    """Result beats of one pass with one pose and one directory."""
+    """Result beats of one pass with one pose and one directory.
+
+    walk_limit is one WALK_LIMIT for the pass, or a list with the limit that each point's
+    walks start under. A brick found under one limit never answers a look-up under another."""
+    limits = walk_limit if isinstance(walk_limit, list) else [walk_limit] * len(points)
     totals = PassTotals()
-    for data in points:
-        totals.add(point_outcome(pose, directory, pool, walk_limit, data))
+    for data, limit in zip(points, limits):
+        totals.add(point_outcome(pose, directory, pool, limit, data))
     return totals.beats(pose.sequence, pass_number), totals
 
 

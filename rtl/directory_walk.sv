@@ -53,6 +53,8 @@ module directory_walk
   logic [7:0]     count;
   logic [7:0]     limit;
   logic [7:0]     limit_seen;
+  logic           limit_change;
+  logic           clear_pending;        // a limit change waits for the walk in flight
   logic [7:0]     hash;
   dir_entry_t     entry;
   logic           key_match;
@@ -155,11 +157,17 @@ module directory_walk
   // TABLE CLEAR
   // A new WALK_LIMIT also clears the table, because a brick found under a
   // higher limit would otherwise keep hitting where a walk now ends early.
+  // A walk in flight keeps the limit it started with, so the clear waits until
+  // it has ended. The clear then falls in the cycle where resolve inserts the
+  // walk's brick, and the table gives it priority over the insert.
+  assign limit_change = walk_limit != limit_seen;
+
   always_ff @(posedge clk) begin
     limit_seen <= walk_limit;
+    clear_pending <= walk_active && (clear_pending || limit_change);
   end
 
-  assign table_clear = (access && dir_write) || walk_limit != limit_seen;
+  assign table_clear = (access && dir_write) || (!walk_active && (clear_pending || limit_change));
 
   // READ DATA
   clock_gate u_return_gate (

@@ -93,3 +93,10 @@ min = 142.8
 figure = "point_rate_vs_peak"
 value = "bench_points_per_us * 28 / (1000 * bench_mac_columns)"
 min = 0.98
+
+# OUTLINE
+# Fixed at RTL freeze: 311.04 x 156.60 um, sized for 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48708.5
+max = 48709.0
