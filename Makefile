@@ -29,15 +29,15 @@ all: place
 synth_inputs := flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl $(RTL_FILES)
 floorplan_inputs := flow/floorplan.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/floorplan.tcl $(BUILD)/synth.v
 pdn_inputs := flow/pdn.tcl $(COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(BUILD)/floorplan.odb
-place_inputs := flow/place.tcl flow/fanout_tree.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+place_inputs := flow/place.tcl flow/clock_leaves.tcl flow/clock_clusters.tcl flow/fanout_tree.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
   $(SETTINGS)/place.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/pdn.odb
-cts_inputs := flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
+cts_inputs := flow/cts.tcl flow/clock_tree.tcl flow/clock_clusters.tcl flow/clock_levels.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/hold_report.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/cts.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/place.odb
 route_inputs := flow/route.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/route.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/cts.odb
 droute_inputs := flow/droute.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl $(BUILD)/groute.odb
-eco_inputs := flow/eco.tcl flow/extract.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl $(SETTINGS)/route.tcl \
-  $(SETTINGS)/eco.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/route.odb
+eco_inputs := flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_report.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+  $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/route.odb
 finish_inputs := flow/finish.tcl $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/route_eco.odb
 gds_inputs := $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/final.def
 
@@ -93,9 +93,16 @@ $(BUILD)/groute.odb: $(BUILD)/route.stamp
 $(BUILD)/route.odb: $(BUILD)/droute.stamp
 	$(call TIMED,droute) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log | grep -v "^\[INFO DRT-00\(8[0-9]\|9[0-9]\)\]"
 
-# Repair on extracted wires, then incremental routing of the nets it touched
+# Repair on extracted wires in each mode, then legalization and incremental routing of the nets it touched
 $(BUILD)/route_eco.odb: $(BUILD)/eco.stamp
-	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep -v "^\[INFO DRT-00\(8[0-9]\|9[0-9]\)\]"
+	@mkdir -p $(LOGS)
+	env DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log 2>&1
+	$(call TIMED,eco_func) env MODE=func DATABASE=$(BUILD)/route.odb DATABASE_OUT=$(BUILD)/eco_func.odb SPEF=$(BUILD)/route.spef \
+	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/eco_func.log | sed -e "/ODB-0227\|PDN-0110/d"
+	$(call TIMED,eco_shift) env MODE=shift DATABASE=$(BUILD)/eco_func.odb DATABASE_OUT=$(BUILD)/eco_shift.odb SPEF=$(BUILD)/route.spef \
+	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/eco_shift.log | sed -e "/ODB-0227\|PDN-0110/d"
+	$(call TIMED,eco) env DATABASE=$(BUILD)/eco_shift.odb $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco.log | \
+	  grep -v "^\[INFO DRT-00\(8[0-9]\|9[0-9]\)\]"
 
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/finish.stamp
 	$(call TIMED,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | sed -e "/ODB-0227\|PDN-0110/d"
@@ -130,11 +137,14 @@ gds: $(BUILD)/final.gds
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | sed -e "/ODB-0227\|PDN-0110/d"
 
-# The check must fail on each planted fault, and name it: a mirrored bank, and a chain limit below the chains built
+# The check must fail on each planted fault, and name it: a mirrored bank, the directory SRAMs abutting as they
+# did until run r07, and a chain limit below the chains built
 check-floorplan-test: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/tests
 	$(OPENROAD) tests/cases/flip_macro.tcl > $(LOGS)/flip_macro.log 2>&1
+	$(OPENROAD) tests/cases/abut_directory.tcl > $(LOGS)/abut_directory.log 2>&1
 	@for case in "flipped|$(BUILD)/tests/flipped.odb||is R0 (planned MY" \
+	             "abutted|$(BUILD)/tests/abutted.odb||0.000 um above" \
 	             "chain_limit|$(BUILD)/place.odb|tests/cases/short_chain_limit.tcl|more than 10"; do \
 	  IFS='|' read name database settings expected <<< "$$case"; \
 	  if CHECK_DB=$$database CHECK_SETTINGS=$$settings $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_$$name.log 2>&1; then \

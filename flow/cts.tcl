@@ -43,24 +43,22 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
 
-# SRAM CLOCK PINS
-# The tree builder puts macros on a macro tree of their own, clocked well ahead of the flops. The SRAM clock
-# pins are taken off their net here and join the register tree once it stands.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $macro_clock_pin]
-  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
-}
-
-# CLOCK TREE
-# Clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um average
+# CLOCK TREES
+# clk_core gets the tree of its floorplan. clk_fab and clk_noc get the tree builder's, on their port nets
+# only, so that their clock gates stay at the leaf level as the placement stage cloned them.
+# Clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um average.
 set_wire_rc -clock -layer $clock_estimate_layer
+source flow/clock_tree.tcl
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets {clk_fab clk_noc} -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -apply_ndr none
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [list [$inst findITerm $macro_clock_pin] clk_core]
+  }
+}
 
 # ROOT BUFFERS
 # The SDC drives each clock port with a BUFx2, which took 67 ps and a 134 ps slew to reach a root buffer
@@ -116,49 +114,6 @@ foreach clock {clk_core clk_fab clk_noc} {
   dict set root_leaves $clock [concat {*}[dict values $ungated_leaves]]
 }
 
-# SRAM LEAVES
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the same net as the nearest
-# ungated register leaf. Hanging the pin on that leaf itself put up to 56 um of wire and 50 ps on the SRAMs.
-set sram_index 0
-foreach entry $sram_clock_pins {
-  lassign $entry iterm clock
-  set pin_box [$iterm getBBox]
-  set pin_x [$pin_box xCenter]
-  set pin_y [$pin_box yCenter]
-  set nearest ""
-  set nearest_distance inf
-  foreach net [dict get $root_leaves $clock] {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} continue
-    set driver [$output getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "no ungated leaf of $clock for [[$iterm getInst] getName]"
-  }
-  set sram [[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[incr sram_index]]
-  set leaf [odb::dbNet_create $block clknet_sram_$sram_index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  set macro_box [[$iterm getInst] getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    $buffer setLocation [expr {[$macro_box xMin] - 2 * $dbu}] $pin_y
-  } else {
-    $buffer setLocation [expr {[$macro_box xMax] + $dbu}] $pin_y
-  }
-  $buffer setPlacementStatus PLACED
-  puts [format "%s on %s, from the net of %s %.1f um away" $sram [$leaf getName] [$nearest getName] \
-    [expr {double($nearest_distance) / $dbu}]]
-}
 global_connect
 
 # PROPAGATED CLOCKS
@@ -168,7 +123,7 @@ source flow/timing.tcl
 
 # CLOCK SLEW BEFORE BALANCE
 estimate_parasitics -placement
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   lassign [upsize_clock_drivers $clock_slew_limit] over resized
   puts "clock slew round $round: $over drivers with a sink over $clock_slew_limit ps, $resized resized"
   if {!$resized} break
@@ -232,8 +187,13 @@ estimate_parasitics -placement
 latency_summary "legalized" [balance_sinks]
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
 latency_summary "setup repaired" [balance_sinks]
+source flow/hold_report.tcl
+set hold_handle [open $report_dir/cts_hold_classes.txt w]
+report_hold_classes $hold_handle "func at FF before hold repair, endpoints within $hold_margin ps" [hold_endpoints fast $hold_margin]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 latency_summary "hold repaired" [balance_sinks]
+report_hold_classes $hold_handle "func at FF after hold repair" [hold_endpoints fast 0]
+close $hold_handle
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -298,6 +258,9 @@ set latest [tcl::mathfunc::max {*}$core_latencies]
 puts $handle ""
 puts $handle [format "clk_core at SS over %d sinks: insertion %.1f to %.1f ps, skew %.1f ps" \
   [llength $core_latencies] $earliest $latest [expr {$latest - $earliest}]]
+puts $handle ""
+source flow/clock_levels.tcl
+clock_level_table $handle
 
 # Port registers against their interface mean
 puts $handle ""

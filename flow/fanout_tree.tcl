@@ -1,8 +1,9 @@
 # FANOUT TREE
 # A static test input under case analysis gets no repair, so its net is split here by hand. The loads are cut
 # into groups of at most `fanout` by position, columns first, and each group gets a buffer at its centre.
-# The buffers' inputs are then grouped the same way, level by level, until the port drives few enough.
-proc buffer_fanout_tree {port_name buffer fanout} {
+# The buffers' inputs are then grouped the same way, level by level, until the port drives few enough, and
+# a root buffer beside the port drives the top level.
+proc buffer_fanout_tree {port_name buffer fanout root_buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [[$block findBTerm $port_name] getNet]
@@ -44,5 +45,25 @@ proc buffer_fanout_tree {port_name buffer fanout} {
       }
     }
   }
-  puts "$port_name: $inserted buffers in $level levels"
+
+  if {!$level} {
+    puts "$port_name: [llength $loads] loads, no tree"
+    return
+  }
+
+  # ROOT BUFFER
+  # The port drives one strong buffer beside its pin, and that buffer drives the top level across the die.
+  # Driven from the port alone, the top level of scan_en saw 1.28 ns of slew at SS in run r07.
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set core_box [$block getCoreArea]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $root_buffer -net [$net getName] -load_pins $pins \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$core_box yMin] / double($dbu) + 0.5}]] \
+    -buffer_name ${port_name}_buffer_root -net_name ${port_name}_root
+  puts "$port_name: [incr inserted] buffers in $level levels and a root buffer beside the port"
 }

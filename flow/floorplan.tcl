@@ -162,7 +162,7 @@ foreach entry $macro_row offset $row_offsets {
   set inst [find_macro $pattern]
   set y $row_y
   if {$pattern eq $upper} {
-    set y [expr {$row_y + $macro_height - [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$row_y + $macro_height - [[$inst getMaster] getHeight] / double($dbu) + $macro_stacked_gap}]
     place_macro -macro_name [[find_macro $lower] getName] -location [list $x $row_y] -orientation $orientation -exact
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

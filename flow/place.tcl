@@ -38,6 +38,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 write_db $build_dir/place_global.odb
 
+# CLOCK LEAVES
+source flow/clock_leaves.tcl
+
 # SCAN CHAINS
 source flow/scan.tcl
 
@@ -45,7 +48,7 @@ source flow/scan.tcl
 estimate_parasitics -placement
 source flow/fanout_tree.tcl
 foreach port $test_tree_ports {
-  buffer_fanout_tree $port $test_tree_buffer $test_tree_fanout
+  buffer_fanout_tree $port $test_tree_buffer $test_tree_fanout $test_tree_root_buffer
 }
 
 # PORT BUFFERS AND REPAIR

@@ -120,6 +120,16 @@ proc walk_rows {units pitch} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Within a chain the flops of one clock leaf follow each other, so that most shift paths start and end on one
+# leaf net. Leaves come in the order in which a row walk meets them.
+proc walk_leaves {units pitch} {
+  set leaves [dict create]
+  foreach unit [walk_rows $units $pitch] {
+    dict lappend leaves [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
+  }
+  return [concat {*}[dict values $leaves]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set row_pitch [expr {round($scan_row_height * $dbu)}]
 set chain_index 0
@@ -156,7 +166,7 @@ foreach clock {clk_core clk_fab clk_noc} {
   }
 
   foreach group [partition $units $chains] {
-    set chain_flops [concat {*}[lmap unit [walk_rows $group $row_pitch] {lindex $unit 0}]]
+    set chain_flops [concat {*}[lmap unit [walk_leaves $group $row_pitch] {lindex $unit 0}]]
 
     # STITCH
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]

@@ -50,9 +50,14 @@ foreach lib [[ord::get_db] getLibs] {
 set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
 estimate_parasitics -placement
 puts [format "shift hold before repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+source flow/hold_report.tcl
+set hold_handle [open $build_dir/reports/shift_hold_classes.txt w]
+report_hold_classes $hold_handle "shift at FF before hold repair, endpoints within $hold_margin ps" [hold_endpoints fast $hold_margin]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $shift_hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts [format "shift hold after repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_hold_classes $hold_handle "shift at FF after hold repair" [hold_endpoints fast 0]
+close $hold_handle
 write_db $::env(DATABASE_OUT)

@@ -44,9 +44,12 @@ if {[catch {close $handle} message]} {
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
-define_corners slow
+define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
 }
 read_db $database
 set block [ord::get_db_block]
@@ -76,7 +79,8 @@ result [expr {$cells > 0 && $slvt_share <= $slvt_share_limit}] [format "SLVT %d 
   [dict get $flavours SL] $cells $slvt_share $slvt_share_limit]
 
 # CLOCK SKEW AND INSERTION
-# clk_core at SS over every register and SRAM clock pin, on wires extracted from the layout
+# Every clock at SS and FF over its register and SRAM clock pins, on wires extracted from the layout. The
+# limits bind clk_core at SS, the rest is reported beside it.
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -97,30 +101,75 @@ foreach inst [$block getInsts] {
     lappend sinks [sta::find_pin [$inst getName]/$macro_clock_pin]
   }
 }
-set latencies {}
-set earliest_pin ""
-set latest_pin ""
+set arrivals [dict create]
 foreach pin $sinks {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk_core slow]} continue
-  set latency [sta::time_sta_ui [dict get $found clk_core slow]]
-  if {![llength $latencies] || $latency < [tcl::mathfunc::min {*}$latencies]} {
-    set earliest_pin [get_full_name $pin]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    dict for {corner time} $corners {
+      dict lappend arrivals $clock $corner [list [sta::time_sta_ui $time] [get_full_name $pin]]
+    }
   }
-  if {![llength $latencies] || $latency > [tcl::mathfunc::max {*}$latencies]} {
-    set latest_pin [get_full_name $pin]
-  }
-  lappend latencies $latency
 }
-if {[llength $latencies] < $core_sinks_minimum} {
-  result 0 "only [llength $latencies] clk_core sinks have a latency (expected at least $core_sinks_minimum)"
-} else {
-  set earliest [tcl::mathfunc::min {*}$latencies]
-  set latest [tcl::mathfunc::max {*}$latencies]
-  result [expr {$latest - $earliest <= $skew_limit}] [format "clk_core skew %.1f ps over %d sinks (at most %.0f), from %s to %s" \
-    [expr {$latest - $earliest}] [llength $latencies] $skew_limit $earliest_pin $latest_pin]
-  result [expr {$latest <= $insertion_limit}] [format "clk_core insertion %.1f to %.1f ps (at most %.0f)" \
-    $earliest $latest $insertion_limit]
+foreach clock {clk_core clk_fab clk_noc} {
+  foreach corner {slow fast} {
+    set found {}
+    if {[dict exists $arrivals $clock]} {
+      set found [lsort -real -index 0 [lmap {name item} [dict get $arrivals $clock] {
+        expr {$name eq $corner ? $item : [continue]}}]]
+    }
+    if {$clock eq "clk_core" && [llength $found] < $core_sinks_minimum} {
+      result 0 "only [llength $found] clk_core sinks have a latency at $corner (expected at least $core_sinks_minimum)"
+      continue
+    }
+    if {![llength $found]} {
+      result 0 "$clock has no sink with a latency at $corner"
+      continue
+    }
+    lassign [lindex $found 0] earliest earliest_pin
+    lassign [lindex $found end] latest latest_pin
+    set label [format "%s at %s: skew %.1f ps over %d sinks, insertion %.1f to %.1f ps, from %s to %s" $clock \
+      [dict get {slow SS fast FF} $corner] [expr {$latest - $earliest}] [llength $found] $earliest $latest \
+      $earliest_pin $latest_pin]
+    if {$clock eq "clk_core" && $corner eq "slow"} {
+      result [expr {$latest - $earliest <= $skew_limit && $latest <= $insertion_limit}] \
+        "$label (at most $skew_limit and $insertion_limit)"
+    } else {
+      puts "INFO $label"
+    }
+  }
+}
+
+# PORT REGISTERS
+# The first or last register of each interface's ports, within port_spread_limit of their mean at SS
+set register_pins [dict create]
+foreach pin $sinks {
+  dict set register_pins [get_full_name [$pin instance]] $pin
+}
+foreach {interface sides} $port_interfaces {
+  set registers {}
+  if {[llength [dict get $sides in]]} {
+    lappend registers {*}[get_fanout -from [get_ports [dict get $sides in]] -endpoints_only -only_cells -flat]
+  }
+  if {[llength [dict get $sides out]]} {
+    lappend registers {*}[get_fanin -to [get_ports [dict get $sides out]] -startpoints_only -only_cells -flat]
+  }
+  set times {}
+  foreach register [lsort -unique [lmap cell $registers {get_full_name $cell}]] {
+    if {![dict exists $register_pins $register]} continue
+    set found [::clock_arrival::at_vertex [lindex [[dict get $register_pins $register] vertices] 0] rise 1]
+    dict for {clock corners} $found {
+      if {[dict exists $corners slow]} {
+        lappend times [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  if {![llength $times]} {
+    result 0 "interface $interface has no port register with a latency"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set spread [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+  result [expr {$spread <= $port_spread_limit}] [format "%s port registers within %.1f ps of their mean %.1f ps at SS over %d (at most %.0f)" \
+    $interface $spread $mean [llength $times] $port_spread_limit]
 }
 
 if {$failures} {

@@ -101,6 +101,9 @@ if {$upper_inst ne "" && $lower_inst ne "NULL"} {
   set upper_box [$upper_inst getBBox]
   set lower_box [$lower_inst getBBox]
   result [expr {[$upper_box xMin] == [$lower_box xMin] && [$upper_box yMin] >= [$lower_box yMax]}] "$upper stands over $lower in one column"
+  set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+  result [expr {$gap >= round($macro_stacked_gap * $dbu)}] \
+    "$upper stands [microns $gap] um above $lower (at least $macro_stacked_gap um for the pin access of its lowest pins)"
   result [expr {[$lower_inst getOrient] eq [$upper_inst getOrient]}] "$lower faces the same way as $upper"
 }
 set bottoms {}

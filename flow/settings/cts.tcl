@@ -1,4 +1,17 @@
-# CLOCK TREE
+# CLK_CORE TREE
+# Eight tap points in each band, each over a core width of 38.6 um. A tap point holds as many tap buffers as
+# it needs for at most tap_fanout branch buffers each, and a branch buffer drives at most branch_fanout
+# leaf drivers. A single tap with 18 branches was 23 ps late (run t1).
+set tap_columns 8
+set tap_fanout 8
+set branch_fanout 6
+set channel_min_width 8.0
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set branch_buffer BUFx16f_ASAP7_75t_L
+set sram_leaf_buffer BUFx2_ASAP7_75t_L
+
+# CLK_FAB AND CLK_NOC TREES
 # LVT buffers only, as for the flops
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

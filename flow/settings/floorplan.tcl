@@ -22,6 +22,9 @@ set macro_row {
   {bank7 fakeram_256x128 R0 west}
 }
 set macro_stacked {dir0 dir1}
+# The router left an M4 spacing marker between dir1's obstruction and dir0's lowest pin while the two
+# abutted (runs r06 and r07), so the upper one stands one macro grid step higher
+set macro_stacked_gap 2.16
 
 # Pin regions, by pattern, as fractions of the edge from its west or south end
 set pin_regions {

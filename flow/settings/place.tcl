@@ -2,8 +2,18 @@ set place_density 0.62
 set padding_sites 1
 set padding_min_signal_pins 5
 
+# CLOCK LEAVES
+# A clock gate or an ungated leaf buffer drives at most leaf_size registers within leaf_diameter um. With 24,
+# an ICGx4 took 65 ps to its registers at SS and a lightly loaded BUFx4 26 ps (run t1), which set the skew.
+# The leaf buffer is the weakest that meets the slew limit, so that it comes close to a clock gate's delay.
+set leaf_clock clk_core
+set leaf_size 16
+set leaf_diameter 20.0
+set leaf_buffer BUFx2_ASAP7_75t_L
+
 # TEST INPUT TREES
 # scan_en reaches every scan flop and clock gate, over 11,000 pins
 set test_tree_ports {scan_en test_mode}
 set test_tree_buffer BUFx4_ASAP7_75t_R
 set test_tree_fanout 24
+set test_tree_root_buffer BUFx16f_ASAP7_75t_R

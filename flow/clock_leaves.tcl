@@ -1,0 +1,79 @@
+# CLOCK LEAVES
+# Each clock gate is cloned so that every copy drives one compact cluster of its registers, and the ungated
+# registers of clk_core get leaf buffers over clusters of the same size. Gates and leaf buffers then stand at
+# one level of the tree. A gate that drove 1,792 registers along the bank row set the latest arrival in run r07.
+
+source flow/clock_clusters.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set leaf_diameter_dbu [expr {round($leaf_diameter * $dbu)}]
+
+# GATE CLONES
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set clusters [cluster_split [pin_points [sink_iterms $output]] $leaf_size $leaf_diameter_dbu]
+  place_driver $gate [cluster_location [lindex $clusters 0]]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_leaf$index]
+    foreach iterm [$gate getITerms] {
+      if {[is_input $iterm] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$output getName]_leaf$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach point $cluster {
+      set sink [lindex $point 0]
+      $sink disconnect
+      $sink connect $net
+    }
+    place_driver $copy [cluster_location $cluster]
+    incr clones
+  }
+}
+puts "[llength $gates] clock gates, $clones clones, at most $leaf_size registers within $leaf_diameter um a gate"
+
+# UNGATED LEAVES
+set root [[$block findBTerm $leaf_clock] getNet]
+set registers {}
+foreach iterm [sink_iterms $root] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [regexp {^ICG|^BUF} [$master getName]]} continue
+  lappend registers $iterm
+}
+set index 0
+foreach cluster [cluster_split [pin_points $registers] $leaf_size $leaf_diameter_dbu] {
+  incr index
+  set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clkleaf_${leaf_clock}_$index]
+  set net [odb::dbNet_create $block clkleaf_${leaf_clock}_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  foreach point $cluster {
+    set sink [lindex $point 0]
+    $sink disconnect
+    $sink connect $net
+  }
+  place_driver $buffer [cluster_location $cluster]
+}
+puts "[llength $registers] ungated registers of $leaf_clock on $index leaf buffers"
+global_connect

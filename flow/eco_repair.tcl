@@ -1,0 +1,97 @@
+source flow/settings/common.tcl
+source flow/settings/scan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/eco.tcl
+set_thread_count $::env(THREADS)
+
+# CORNERS
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(DATABASE)
+set_dont_use $dont_use_cells
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# MODE
+# In shift mode each clock gate's SE is taken as 0, as in the shift hold session after the tree, so that
+# OpenSTA passes the clock through the gates
+set mode $::env(MODE)
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+  }
+}
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# EXTRACTED WIRES
+# New cells of an earlier session have no wires yet and are timed without them
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+proc slack_line {label} {
+  return [format "%s %s: setup %.1f ps at SS, hold %.1f ps at FF" $::mode $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+puts [slack_line "before repair"]
+
+# REPAIR
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+source flow/hold_report.tcl
+set handle [open $build_dir/reports/eco_${mode}_hold_classes.txt w]
+report_hold_classes $handle "$mode at FF before the repair on extracted wires, endpoints within $eco_hold_margin ps" \
+  [hold_endpoints fast $eco_hold_margin]
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+report_hold_classes $handle "$mode at FF after the repair" [hold_endpoints fast 0]
+close $handle
+puts [slack_line "after repair"]
+
+# CHANGED CELLS AND NETS
+# New and resized cells for the routing session to legalize, and every net whose pins changed, for it to
+# route again. Every other cell and wire stays as it is.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $name
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    lappend changed_nets $name
+  }
+}
+foreach {kind names} [list cells $changed nets $changed_nets] {
+  set handle [open $build_dir/reports/eco_${mode}_$kind.txt w]
+  puts -nonewline $handle [join $names \n]
+  close $handle
+}
+puts "$mode: [llength $changed] cells new or resized, [llength $changed_nets] nets with new pins"
+write_db $::env(DATABASE_OUT)
