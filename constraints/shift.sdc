@@ -23,8 +23,8 @@ source /opt/signoff/sdc.tcl
 # PORTS BY CLOCK
 # Every port has the tester's 4 ns on either side of its domain's clock
 set domain_inputs [dict create \
-  clk_core [get_ports {pt_valid pt_data* fill_valid fill_data* res_ready}] \
-  clk_fab [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}] \
+  clk_core [get_ports {pt_valid pt_data* fill_valid fill_data* res_ready rst_core_n}] \
+  clk_fab [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}] \
   clk_noc [get_ports {noc_flit_in* noc_credit_in*}]]
 set domain_outputs [dict create \
   clk_core [get_ports {pt_ready fill_ready res_valid res_data*}] \
@@ -41,12 +41,7 @@ foreach clock {clk_core clk_fab clk_noc} {
 }
 
 # RESETS
-# Each reset port is asynchronous in this mode too and feeds the two-flop synchronizer of its domain, so it
-# is bounded as in functional mode and has no hold relation. The test bypass also hands it to the registers,
-# but scan_en selects every flop's scan input, and the tester holds both resets deasserted while it shifts.
-set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports rst_core_n]
-set_input_delay 0 {*}[at_mean_arrival clk_fab] [get_ports rst_fab_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_fab_n]
-set_false_path -hold -from [get_ports rst_fab_n]
+# Each reset port is asynchronous in this mode too and feeds the two-flop synchronizer of its domain, so it has
+# no hold relation, as in functional mode. The test bypass also hands it to the registers, and the tester holds
+# both resets deasserted while it shifts, so the tester's budget above bounds those paths.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
