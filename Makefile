@@ -21,7 +21,7 @@ SETTINGS := flow/settings
 COMMON := $(SETTINGS)/common.tcl flow/libraries.tcl flow/parasitics.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place cts route groute droute eco finish gds views check-floorplan check-floorplan-test early sim ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route groute droute eco finish gds check-floorplan check-floorplan-test early sim ci clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -259,22 +259,13 @@ check-figures-test:
 SIGNOFF_THREADS := 8
 .PHONY: signoff own-checks
 signoff:
-	$(MAKE) gds views BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) gds handoff BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out build/signoff 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS)
 
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-test check-rules check-rules-test check-figures check-figures-test \
-	  reset-xcheck reset-xcheck-test scan-shift-test BUILD=$(BUILD) THREADS=$(THREADS)
+	  reset-xcheck reset-xcheck-test scan-shift-test handoff-test BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
 
-# HAND-OFF VIEWS
-# GDS, netlist and DEF come from the finish stage. The Liberty views are written one corner a session.
-.PHONY: views
-views: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/views
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/views/
-	for corner in slow fast; do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(BUILD)/views
+include handoff.mk

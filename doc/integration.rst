@@ -1,27 +1,111 @@
 Integration notes
 =================
 
-Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, with its routed
-database, GDS, LEF, Liberty, netlist, SPEF and SDC. The SoC has one instance.
-This note lists what the chip level must provide and what it can rely on.
+Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
+one instance of it. This note gives what the chip level must provide and
+what it can rely on. The figures measured on the layout are collected in
+one table below, so that a later run can replace them in one place. They
+are those of run r07, whose database and GDS are the ones that the sign-off
+of r07 read (the hand-off lists their SHA-256 sums).
 
-Clocks and resets
------------------
+Hand-off
+--------
 
-- ``clk_core`` (1.0 GHz), ``clk_fab`` (400 MHz) and ``clk_noc`` (1.0 GHz) are
-  asynchronous to each other. The block has its own trees, rooted at the
-  clock pins on the south edge.
-- ``rst_core_n`` and ``rst_fab_n`` are active low and may be asynchronous.
-  Each must be held low for at least 16 cycles of ``clk_fab`` (40 ns) with all
-  three clocks running. They may be asserted in any order and at any time.
-- There is no NoC reset. The neighbours must drive idle flits during their own
-  reset, and the two stages flush in two cycles.
+``make handoff BUILD=<build folder>`` collects the hand-off from a finished
+build into ``<build folder>/handoff`` (``HANDOFF=`` names another folder).
+It runs no flow stage. Every view is then read back once in a fresh
+OpenROAD or OpenSTA session, and the target fails when one does not load.
+
+=========================== ==================================================
+File                        Contents
+=========================== ==================================================
+``waiuku_icp.odb``          routed database with fill
+``waiuku_icp.gds``          layout, the SRAM cells left empty
+``waiuku_icp.lef``          abstract: pins, obstructions by layer, kept tracks
+                            open on M6 and M7
+``waiuku_icp.v``            gate netlist, taps included and fill left out
+``waiuku_icp_SS.lib`` ...   timing model at SS, TT and FF, mode ``func``
+``waiuku_icp_SS.spef`` ...  parasitics at SS, TT and FF
+``waiuku_icp_func.sdc``     the block's constraints in mode ``func``
+``waiuku_icp_shift.sdc``    the block's constraints in mode ``shift``
+``noc_pin_order.txt``       NoC-edge pin order, as generated from the database
+``reports/``                rule check, clock insertion per corner, read-back
+``MANIFEST``                SHA-256 of every file above
+=========================== ==================================================
+
+Each Liberty view is written in an OpenROAD session of its own, because
+with several corners loaded the fast model takes the slow delays and would
+hide hold misses at the chip level. The views are timed without the
+inputs' driving cell, since ``write_timing_model`` adds the clock port's
+driver to every arc. The SDC views are written from the committed
+constraints and keep the driver. ASAP7 has one set of RC rules, so one
+extraction serves all three corners and the three SPEF files are the same.
+Paths through the SRAM macros rest on their typical-only model with a 10%
+derate.
+
+Figures of the current run
+--------------------------
+
+Clock insertion is measured from the clock port, with the ideal edge that
+the Liberty views assume there, to the rising clock pin of every register
+and SRAM. Each sink is taken midway between its early and late arrival, on
+the hand-off's SPEF, in the session that writes the corner's Liberty view
+(``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
+9 to 15 ps later at SS, because it includes the ``BUFx2_ASAP7_75t_R``
+driver of the SDC and leaves the SRAMs out.
+
+========================================= ================== ========== =====================
+Figure                                    Value              Run        Source
+========================================= ================== ========== =====================
+clk_core insertion at SS, min/mean/max    274.3/320.8/394.6  r07        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    167.7/193.9/235.1  r07        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     237.8/251.7/270.3  r07        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     140.7/150.6/164.6  r07        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     178.1/181.5/184.0  r07        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     126.1/129.3/131.8  r07        hand-off, OpenSTA
+port registers from their mean at SS      core 38.0,         r07        sign-off ``clocks``
+                                          fab 18.6, noc 3.4
+``fill_`` registers from their own mean   37.3               r07        README, targets
+clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
+                                                                        with and without it
+setup slack at SS, func                   +21.2              r07        sign-off
+hold slack, func / shift                  -2.5 / -27.8       r07        sign-off
+power at the workload (estimate)          87.6 mW, SRAMs     r07        sign-off ``power``
+                                          65.3 mW
+static IR drop, VDD (estimate)            1.43% (10.0 mV)    r07        sign-off ``ir``
+static IR drop, VSS (estimate)            1.08% (7.5 mV)     r07        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.57% (11.0 mV)    r07        3% less the block's
+chip share of the 3% at the pins, VSS     1.92% (13.5 mV)    r07        3% less the block's
+scan chains, flops per chain              core 337 to 338,   r07        flow scan report
+                                          fab 274 to 275,
+                                          noc 292
+========================================= ================== ========== =====================
+
+Times are in ps. The drops are fractions of the 0.70 V supply at TT. Power
+and IR drop are estimates, because the SRAM power comes from their
+typical-only Liberty.
+
+Clocks
+------
+
+``clk_core`` (1.0 GHz), ``clk_fab`` (400 MHz) and ``clk_noc`` (1.0 GHz) are
+asynchronous to each other. The block has its own tree for each, rooted at
+its clock pin on the south edge. The chip level balances its tree to the
+block's clock pin with the mean insertion of the table, at SS for setup
+and at FF for hold. The Liberty views carry the same delays as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin.
 
 Port timing
 -----------
 
-The budgets outside the block are those of the Waiuku-ICP requirements, and
-apply to both directions of an interface.
+Every budget below counts from the mean clock arrival at the block's
+registers of the interface's clock, and applies to both directions. The
+SDC views give this reference point as the register clock pin nearest the
+mean at every corner (``-reference_pin``), which was chosen on the
+extracted tree. The Liberty views give the same ports against the block's
+clock pin, with the insertion delay inside. So when the chip level delivers
+the clock to the block's pin one mean insertion before its own registers,
+the outside budgets hold as written.
 
 =========== =========== ==================================================
 Interface   Clock       Outside the block
@@ -33,37 +117,117 @@ Interface   Clock       Outside the block
 ``noc_*``   clk_noc     500 ps
 =========== =========== ==================================================
 
-The delays count from the mean clock arrival at the block's port registers,
-which are balanced within 30 ps of that mean. Inputs are characterized with a
-``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
+Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver and outputs
+with a 4 fF load. The port registers sit within the spread of the table
+around their clock's mean. The sign-off holds them within 50 ps (125 ps for
+``clk_fab``), and the plan within 30 ps of each interface's own mean.
+The reset ports and ``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode`` carry no functional budget.
 
-NoC pass-through
-----------------
+Resets
+------
 
-The 288-bit link and its 4-bit credit return cross the block with exactly two
-register stages each way. Bit i enters on the west edge and leaves on the east
-edge at the same height, so the SoC route can run straight through. The pin
-order is written by the flow as a report of the placed database.
+- ``rst_core_n`` and ``rst_fab_n`` are active low and can be asserted
+  asynchronously, together, in any order and at any time. Each enters a
+  two-flop synchronizer on its own domain's ungated clock.
+- Each reset must be held low for at least 16 cycles of ``clk_fab``
+  (40 ns) with all three clocks running, which covers both synchronizers
+  and the handshakes that a reset abandons.
+- A transfer addressed in the first few ``clk_fab`` cycles after
+  ``rst_fab_n`` rises gets wait states, not an error.
+- There is no NoC reset. The two stages each way flush in two ``clk_noc``
+  cycles, so ``noc_flit_out`` and ``noc_credit_out`` are defined two cycles
+  after the neighbours drive defined values.
+- In scan modes (``test_mode`` 1) the reset ports act directly on every
+  register, so the tester controls reset.
 
-Routing and power
------------------
-
-- Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are on
-  M9.
-- On M6 and M7, every track k with k mod 5 = 4, counted from 0 at the die
-  origin on the platform's track grid, is kept for top-level routes. The block
-  has no shape on these tracks or within spacing of them.
-- The static drop inside the block is at most 3% of the supply on each rail.
-  The chip level must hold its own share of the drop, because the two add.
-
-Test
+Scan
 ----
 
-- In scan modes ``test_mode`` is 1, and the reset ports act directly on every
-  register, so the tester controls reset.
-- Scan chains: ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain
-  and at most 360 flops. Chains of the core come first, then the fabric, then
-  the NoC (``SCAN_CHAINS_CORE``, ``SCAN_CHAINS_FAB`` and ``SCAN_CHAINS_NOC``
-  in the package). The flops are ASAP7 SDFH cells, whose only output is inverted, so
-  the shifted data is inverted once at each flop.
-- Shift runs at 100 MHz with 4 ns of input and output budget outside the block.
+Chains run from ``scan_in[i]`` to ``scan_out[i]``. Each lies inside one
+clock domain and holds at most 360 flops, under the tester's limit of 400.
+The flops are ASAP7 SDFH cells, whose only output is inverted, so the
+shifted data is inverted once at each flop.
+
+======== ========= ================================================
+Chains   Domain    Package constant
+======== ========= ================================================
+0 to 27  clk_core  ``SCAN_CHAINS_CORE``
+28 to 31 clk_fab   ``SCAN_CHAINS_FAB``
+32 to 33 clk_noc   ``SCAN_CHAINS_NOC``
+======== ========= ================================================
+
+Shift runs with ``test_mode`` and ``scan_en`` at 1 and all three clocks at
+100 MHz, with 4 ns of input and output budget outside the block against
+each chain's clock, as in ``waiuku_icp_shift.sdc``.
+
+Power
+-----
+
+The supply pins are straps on M9, each 1.6 um wide and running from
+y = 1.071 um to y = 155.529 um. VSS has 15 straps with their left edge at
+x = 4.28 + 21.6 k um (k = 0 to 14), and VDD has 14 at x = 15.08 + 21.6 k um
+(k = 0 to 13). The abstract obstructs the rest of M9, so the chip's grid
+lands on the straps from above.
+
+The block's static drop is measured with ideal supplies at these pins.
+Drops add up in the hierarchy, so the chip's grid may drop at most the
+rest of the chip's 3% at the block's pins, at the block's workload current.
+Both shares are in the table.
+
+Routing over the block
+----------------------
+
+- M1 to M5 belong to the block, and M8 and M9 carry its power mesh. The
+  abstract obstructs them over the whole block, except at the pins, which
+  are opened by one minimum spacing.
+- On M6 and M7, track k of the platform's grid, counted from 0 at the die
+  origin, is kept for top-level routes when k mod 5 is 4. These are the
+  M6 tracks at y = 0.272 + 0.320 j um (j = 0 to 488) and the M7 tracks at
+  x = 0.272 + 0.320 j um (j = 0 to 971).
+- The abstract leaves each kept track open for a minimum-width wire with
+  minimum spacing each side (0.096 um), and obstructs the rest of M6 and
+  M7. Its metal obstructions carry ``DESIGNRULEWIDTH`` of a minimum wire,
+  because the rules check holds every shape of the block out of that
+  channel with the spacing its own width needs.
+- A top-level route crosses straight over the block on one kept track.
+  Turns and vias between crossing channels have not been checked.
+- Every other route and every top-level cell keeps out of the block's
+  outline.
+
+``write_abstract_lef -bloat_occupied_layers`` obstructs the whole of M6 and
+M7, and the default bloated abstract still covers 488 of the 489 kept M6
+tracks and 457 of the 972 kept M7 tracks (run r07). We therefore cut the openings into the whole-layer abstract with
+``scripts/abstract_lef.py``. The read-back checks on the abstract that no
+kept track is under an obstruction and that obstructions and channels
+together cover M6 and M7.
+
+NoC pin order
+-------------
+
+Bit i of ``noc_flit_in`` enters on the west edge and bit i of
+``noc_flit_out`` leaves on the east edge at the same height, and so do bit
+i of ``noc_credit_out`` (west) and ``noc_credit_in`` (east), so the SoC
+route runs straight through. All 584 pins are on M4, 0.24 x 0.024 um at
+the die edge. ``doc/noc_pin_order.txt`` gives each pin with its edge,
+layer and centre. It is generated by ``scripts/pin_order.tcl`` from the
+routed database (``make noc-pin-order``). ``make handoff`` checks it
+against the rule above and against the order generated from the database
+being handed off, and fails on any difference.
+
+Open items
+----------
+
+Run r07 is not signed off. These findings of its sign-off and rules check
+stand, with their figures in the table and in the run record:
+
+- hold misses in ``func`` at FF and in ``shift``, from ``rst_fab_n`` to its
+  synchronizer and from ``scan_in[30]``;
+- clock slew at TT above the kit's 60 ps on 46 clock pins;
+- 1.28 ns of slew at SS on the second-level ``scan_en`` buffers, which the
+  port drives across the die;
+- one router marker on M4 beside ``u_dir1``;
+- ``fill_`` port registers further from their interface's mean than the
+  plan's 30 ps;
+- 31.5 um of clock-trunk wire below M6 in 49 pieces
+  (``reports/check_rules.txt``).

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 }
 set clones 0
 foreach gate $gates {
+  # Gates in LVT, as the clock buffers, so that both track each other from SS to FF
+  regsub {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] _ASAP7_75t_L lvt
+  $gate swapMaster [$db findMaster $lvt]
   set output [[$gate findITerm GCLK] getNet]
   set clusters [cluster_split [pin_points [sink_iterms $output]] $leaf_size $leaf_diameter_dbu]
   place_driver $gate [cluster_location [lindex $clusters 0]]

@@ -1,6 +1,7 @@
 # CLK_CORE LEVELS
 # The clock arrival at the input of each level of the tree, earliest and latest at SS and FF. The leaf level
-# is every clock gate and leaf buffer, the sinks are the register and SRAM clock pins.
+# is every clock gate and leaf buffer, the sinks are the register and SRAM clock pins. Pins without a clk_core
+# arrival are not counted.
 proc level_arrivals {pins} {
   set found [dict create slow {} fast {}]
   foreach pin $pins {
@@ -26,8 +27,6 @@ proc clock_level_table {handle} {
       dict lappend levels leaf [sta::find_pin $name/A]
     } elseif {[regexp {^ICG} $master]} {
       dict lappend levels leaf [sta::find_pin $name/CLK]
-    } elseif {[[$inst getMaster] isBlock]} {
-      dict lappend levels sink [sta::find_pin $name/$::macro_clock_pin]
     }
   }
   foreach pin [sta::all_registers -clock_pins] {
@@ -40,6 +39,7 @@ proc clock_level_table {handle} {
   foreach level $order {
     if {![dict exists $levels $level]} continue
     set arrivals [level_arrivals [dict get $levels $level]]
+    set count [llength [dict get $arrivals slow]]
     set columns {}
     foreach corner {slow fast} {
       set times [dict get $arrivals $corner]
@@ -49,6 +49,6 @@ proc clock_level_table {handle} {
         lappend columns [format %9s -] [format %9s -]
       }
     }
-    puts $handle [format "%-8s %6d %s" $level [llength [dict get $levels $level]] [join $columns " "]]
+    puts $handle [format "%-8s %6d %s" $level $count [join $columns " "]]
   }
 }

@@ -37,15 +37,23 @@ set core [$block getCoreArea]
 array unset tree_levels
 
 # MACRO ROW AND BANDS
+# The bands lie between the core edges and the edges of the banks, the tallest macros
 set macro_boxes {}
-set row_low inf
-set row_high -inf
+set tallest 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set row_low [expr {min($row_low, [$box yMin])}]
-    set row_high [expr {max($row_high, [$box yMax])}]
+    set tallest [expr {max($tallest, [$box yMax] - [$box yMin])}]
+  }
+}
+set row_low inf
+set row_high -inf
+foreach box $macro_boxes {
+  lassign $box - y_low - y_high
+  if {$y_high - $y_low == $tallest} {
+    set row_low [expr {min($row_low, $y_low)}]
+    set row_high [expr {max($row_high, $y_high)}]
   }
 }
 set band_south [expr {([$core yMin] + $row_low) / 2}]
@@ -53,7 +61,8 @@ set band_north [expr {($row_high + [$core yMax]) / 2}]
 set centre_y [expr {($band_south + $band_north) / 2}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 
-# The centre buffer stands in the widest channel of the macro row nearest the middle of the die
+# The centre buffer stands in the channel of the macro row, at least channel_min_width wide, nearest the
+# middle of the die
 set channels {}
 set edges [lsort -integer -index 0 $macro_boxes]
 for {set index 1} {$index < [llength $edges]} {incr index} {
@@ -82,7 +91,7 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    # SRAM leaf buffer beside the clock pin, on the side of the channel that the pins face
+    # SRAM leaf buffer beside the clock pin, just outside the halo on the side that the pins face
     set pin_box [$iterm getBBox]
     set macro_box [$inst getBBox]
     set pin_x [$pin_box xCenter]
@@ -93,10 +102,11 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
     $iterm connect $net
     set buffer_width [[$buffer getMaster] getWidth]
+    set offset [expr {round(($sram_leaf_offset) * $dbu) + $buffer_width / 2}]
     if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-      set x [expr {[$macro_box xMin] - $dbu - $buffer_width / 2}]
+      set x [expr {[$macro_box xMin] - $offset}]
     } else {
-      set x [expr {[$macro_box xMax] + $dbu + $buffer_width / 2}]
+      set x [expr {[$macro_box xMax] + $offset}]
     }
     place_driver $buffer [list $x [$pin_box yCenter]]
     lappend leaf_inputs [input_of $buffer]
@@ -160,14 +170,15 @@ drive $root [list [input_of $centre]]
 # A band subtree below its parent driver, which returns the number of leaf drivers that it reaches
 set node_index 0
 proc build_band {parent x half_width y level} {
-  global depth level_names tap_loads tap_buffer trunk_buffer branch_buffer branch_fanout tap_fanout tree_levels
+  global depth level_names tap_loads tap_buffer trunk_buffer branch_buffer branch_fanout branch_diameter tap_fanout
+  global tree_levels dbu
   if {$level == $depth} {
     set key [list [expr {round($x)}] $y]
     if {![dict exists $tap_loads $key]} {
       return 0
     }
     set loads [dict get $tap_loads $key]
-    set groups [cluster_split $loads $branch_fanout inf]
+    set groups [cluster_split $loads $branch_fanout [expr {$branch_diameter * $dbu}]]
     set branches {}
     foreach group $groups {
       set branch [tree_buffer clktree_core_branch_[incr ::node_index] branch $branch_buffer [cluster_location $group]]

@@ -53,12 +53,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets {clk_fab clk_noc} -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -apply_ndr none
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_clock_pins [list [$inst findITerm $macro_clock_pin] clk_core]
-  }
-}
 
 # ROOT BUFFERS
 # The SDC drives each clock port with a BUFx2, which took 67 ps and a 134 ps slew to reach a root buffer
@@ -81,10 +75,10 @@ if {$balance_scope eq "all"} {
 }
 
 # TREE NETS
-# A trunk net drives only tree buffers, a leaf net reaches a register, a clock gate or an SRAM.
-# Only the leaves that hang from the root through buffers alone are candidates for the SRAMs.
-proc tree_walk {net gated} {
-  global trunk_nets ungated_leaves
+# A trunk net runs from the root to the inputs of the leaf drivers, the clock gates and the leaf buffers. A
+# leaf net reaches a register or an SRAM.
+proc tree_walk {net} {
+  global trunk_nets
   if {$net eq "NULL"} return
   set is_leaf 0
   foreach iterm [$net getITerms] {
@@ -92,28 +86,17 @@ proc tree_walk {net gated} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^BUF} $master]} {
-      tree_walk [[$inst findITerm Y] getNet] $gated
-      continue
-    }
-    set is_leaf 1
-    if {[regexp {^ICG} $master]} {
-      tree_walk [[$inst findITerm GCLK] getNet] 1
+      tree_walk [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      tree_walk [[$inst findITerm GCLK] getNet]
+    } else {
+      set is_leaf 1
     }
   }
   if {!$is_leaf} {
     lappend trunk_nets $net
-  } elseif {!$gated} {
-    dict lappend ungated_leaves [$net getName] $net
   }
 }
-set trunk_nets {}
-set root_leaves [dict create]
-foreach clock {clk_core clk_fab clk_noc} {
-  set ungated_leaves {}
-  tree_walk [[$block findBTerm $clock] getNet] 0
-  dict set root_leaves $clock [concat {*}[dict values $ungated_leaves]]
-}
-
 global_connect
 
 # PROPAGATED CLOCKS
@@ -163,8 +146,7 @@ latency_summary "SDC read again" [balance_sinks]
 # TREE NETS AFTER BALANCE
 set trunk_nets {}
 foreach clock {clk_core clk_fab clk_noc} {
-  set ungated_leaves {}
-  tree_walk [[$block findBTerm $clock] getNet] 0
+  tree_walk [[$block findBTerm $clock] getNet]
 }
 
 # TRUNK LAYERS
@@ -245,9 +227,9 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[string match ICG* [[[$pin instance] cell] name]]} continue
   dict set register_pins [get_full_name [$pin instance]] $pin
 }
+# The register list already holds the SRAM clock pins
 set core_latencies {}
-foreach pin [concat [dict values $register_pins] [lmap entry $sram_clock_pins {
-  sta::find_pin [[[lindex $entry 0] getInst] getName]/$macro_clock_pin}]] {
+foreach pin [dict values $register_pins] {
   set latency [pin_latency $pin clk_core]
   if {[dict exists $latency slow]} {
     lappend core_latencies [dict get $latency slow]

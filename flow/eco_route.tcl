@@ -120,10 +120,10 @@ foreach net [dict values $touched] {
 puts "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion
 
-# DETAILED ROUTING
+# INCREMENTAL DETAILED ROUTE
 # The router can stop on a pin whose access point it no longer finds among the wires that stand
 # (DRT-1231). The nets of the named cell and of every cell beside it then lose their wires too, and
-# routing runs again from the guides, at most three times.
+# routing runs again, at most three times.
 proc access_reroute {pins} {
   set block [ord::get_db_block]
   set reach [expr {$::eco_access_reach * [$block getDbUnitsPerMicron]}]
@@ -152,21 +152,64 @@ proc access_reroute {pins} {
   return $count
 }
 
+proc drc_count {file} {
+  if {![file exists $file]} {
+    puts "detailed routing wrote no report $file, so it found no marker"
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
 set log_file $build_dir/logs/eco.log
+set drc_file $report_dir/route_eco_drc.rpt
+set method incremental
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/route_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+  file delete $drc_file
+  if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} break
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set handle [open $log_file]
-  set text "$message\n[read $handle]"
-  close $handle
+  if {$attempt >= 3} {
+    set method "stopped on DRT-1231"
+    break
+  }
+  set text $message
+  if {[file exists $log_file]} {
+    set handle [open $log_file]
+    append text \n [read $handle]
+    close $handle
+  }
   set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
   if {![llength $pins]} {
     error "detailed routing stopped on DRT-1231 without naming a pin: $message"
   }
   puts "attempt $attempt stopped on [join [lsort -unique $pins] {, }]: [access_reroute [lsort -unique $pins]] nets lose their wires"
 }
+
+# FULL DETAILED ROUTE
+# Where the incremental route stops or leaves markers among the wires that stand, every signal wire goes and
+# the whole block is routed again from the guides, which the incremental global route has brought up to date.
+# Its slack stays within a few ps of the incremental route's, at the cost of a full detailed route.
+set incremental_markers [expr {$method eq "incremental" ? [drc_count $drc_file] : -1}]
+if {$incremental_markers != 0} {
+  puts "incremental routing: $method, [expr {$incremental_markers < 0 ? "no" : $incremental_markers}] markers; the block is routed again from its guides"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete $drc_file
+  detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+  set method "full from the guides after the incremental route ([expr {$incremental_markers < 0 ? "DRT-1231" : "$incremental_markers markers"}])"
+}
+set handle [open $report_dir/eco_route.txt w]
+puts $handle [format "cells new or resized %d, nets routed again %d, detailed routing %s, markers %d" \
+  [dict size $changed_cells] [dict size $touched] $method [drc_count $drc_file]]
+close $handle
+puts [exec cat $report_dir/eco_route.txt]
 check_placement -verbose
 write_db $build_dir/route_eco.odb
 

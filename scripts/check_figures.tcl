@@ -92,14 +92,10 @@ write_spef $spef
 read_spef $spef
 find_timing_paths -path_delay max -group_path_count 1
 set sinks {}
+# The register list already holds the SRAM clock pins
 foreach pin [sta::all_registers -clock_pins] {
   if {[string match ICG* [[[$pin instance] cell] name]]} continue
   lappend sinks $pin
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sinks [sta::find_pin [$inst getName]/$macro_clock_pin]
-  }
 }
 set arrivals [dict create]
 foreach pin $sinks {

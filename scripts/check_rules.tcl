@@ -139,31 +139,30 @@ proc check_kept {layer_name box net_name} {
 }
 
 # CLOCK TRUNKS
-# A trunk net carries the clock between tree buffers, from the root to the last buffer level above the leaf nets.
-# Its wire must lie on M6 and M7. The vias and the short access wire down to each buffer pin are left out.
+# A trunk net carries the clock from the root to the inputs of the leaf drivers, the clock gates and the leaf
+# buffers. Its wire must lie on M6 and M7. The vias and the short access wire down to each pin are left out.
 proc tree_walk {net} {
   global trunk_nets
   if {$net eq "NULL" || [dict exists $trunk_nets [$net getName]]} return
   set is_leaf 0
-  set buffers {}
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^BUF} $master]} {
-      lappend buffers $inst
+      lappend drivers [$inst findITerm Y]
+    } elseif {[regexp {^ICG} $master]} {
+      lappend drivers [$inst findITerm GCLK]
     } else {
       set is_leaf 1
-      if {[regexp {^ICG} $master]} {
-        tree_walk [[$inst findITerm GCLK] getNet]
-      }
     }
   }
-  if {!$is_leaf && [llength $buffers]} {
+  if {!$is_leaf && [llength $drivers]} {
     dict set trunk_nets [$net getName] $net
   }
-  foreach inst $buffers {
-    tree_walk [[$inst findITerm Y] getNet]
+  foreach output $drivers {
+    tree_walk [$output getNet]
   }
 }
 set trunk_nets [dict create]
@@ -222,6 +221,7 @@ foreach net [$block getNets] {
     if {!$near_pin} {
       incr trunk_low
       incr trunk_low_length $length
+      puts "INFO trunk wire below [lindex $kept_track_layers 0]: $name $layer_name [microns $length] um at ([microns $x_low] [microns $y_low]) ([microns $x_high] [microns $y_high])"
       if {[llength $trunk_examples] < 5} {
         lappend trunk_examples "$name $layer_name ([microns $x_low] [microns $y_low]) ([microns $x_high] [microns $y_high])"
       }

@@ -1,15 +1,17 @@
 # CLK_CORE TREE
 # Eight tap points in each band, each over a core width of 38.6 um. A tap point holds as many tap buffers as
 # it needs for at most tap_fanout branch buffers each, and a branch buffer drives at most branch_fanout
-# leaf drivers. A single tap with 18 branches was 23 ps late (run t1).
+# leaf drivers within branch_diameter um. A single tap with 18 branches was 23 ps late (run t1).
 set tap_columns 8
 set tap_fanout 8
 set branch_fanout 6
+set branch_diameter 30.0
 set channel_min_width 8.0
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx16f_ASAP7_75t_L
 set sram_leaf_buffer BUFx2_ASAP7_75t_L
+set sram_leaf_offset 2.5
 
 # CLK_FAB AND CLK_NOC TREES
 # LVT buffers only, as for the flops
@@ -60,8 +62,9 @@ set clock_upsize {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
-  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
-  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
   {} {}
 }
