@@ -253,6 +253,15 @@ check-figures-test:
 	fi
 	@echo "check_figures failed on the SLVT-heavy copy as it should:"; grep "^FAIL SLVT" $(OWNCHECK)/tests/slvt.log
 
+# PICTURES
+# The routed block with its clock trunks in red over the cell outlines, and the trunks alone over the macros
+.PHONY: pictures
+pictures: $(BUILD)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=runs/routed.png -rd lefs="$(GDS_LEFS)" \
+	  -rd show="OUTLINE" -rd nets=$(BUILD)/reports/clock_trunks.txt -rd width=1000
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=runs/clock_tree.png -rd lefs="$(GDS_LEFS)" \
+	  -rd show="M3.OBS" -rd nets=$(BUILD)/reports/clock_trunks.txt -rd width=1000
+
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command and the project's own checks, each at a fixed thread count,
 # since the tools repeat a result exactly only at the same count

@@ -97,8 +97,8 @@ in ``runs/`` gives their results.
        after the tree.
      - sign-off ``clocks`` (run r06: 57.0 ps from the mean, failed; run r07
        after the port-branch balance: pass); the clock stage's report per
-       interface (run r07: pt_ 12.6 ps, res_ 19.7 ps, NoC within 7 ps, and
-       fill_ 37.3 ps, over the plan's 30 ps)
+       interface (run r07: ``pt_`` 12.6 ps, ``res_`` 19.7 ps, NoC within 7 ps, and
+       ``fill_`` 37.3 ps, over the plan's 30 ps)
    * - R10
      - medium
      - With the macro row centred, the south band holds more than half of the
@@ -153,3 +153,107 @@ in ``runs/`` gives their results.
        so a directory command waits on ``res_ready``.
      - A point reserves its read-buffer place before it enters resolve.
      - bench ``directory``
+
+Clock structure
+---------------
+
+The derivation of the ``clk_core`` tree (specification, Clocking) was given
+to a reviewer who had not seen the work, with the requirements, the plan,
+the scripts and the measurements of run t1. The findings C1 to C12 below
+are the faults found. Where a fix is marked open, it is not done, and the
+pending list or the run record says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The budget's shares were not backed by measurement: t1 needed 79 to
+       157 ps from tap input to sink against 120 ps, and the margin for
+       extracted wires rested on no figure.
+     - The table is rebuilt from run r08's tree stage, with the margin taken
+       from the change between run r07's tree stage and its extracted wires.
+       The extracted figures are reported beside it.
+     - run r08 (cts_clocks, check_figures on the final database)
+   * - C2
+     - high
+     - The scripts called a net that feeds clock gates a leaf, so 217 of 221
+       branch nets had no trunk rule and no trunk-layer check.
+     - A trunk is every net from the root to the inputs of the leaf drivers,
+       in the tree stage and in the rules check alike.
+     - run r08 (394 trunk nets at the tree stage); rules check on r08
+   * - C3
+     - high
+     - FF, hold and OCV were missing from the budget, and the leaf drivers
+       mixed RVT gates with LVT buffers.
+     - Gates are made LVT when they are cloned. FF arrivals are in the level
+       table. OCV on the unshared tree is left to the timing tools (open as a
+       budget line).
+     - run r08 level table at SS and FF
+   * - C4
+     - high
+     - Uneven leaf loads (1 to 16 registers) and the sizes that slew repair
+       chooses set the spread, and nothing equalizes them.
+     - Open. The leaf-driver share of the budget is taken from r08's
+       measured spread.
+     - run r08 level table (leaf and sink rows)
+   * - C5
+     - high
+     - Slew repair stopped with 7 drivers over the limit and went on, and the
+       upsizing ended at ICGx4.
+     - The gates can grow to ICGx5 (LVT), and six rounds run. In r08 the
+       fourth round found no driver over the limit. The stage still does not
+       stop on a leftover (open).
+     - run r08 (cts log), sign-off ``clocks``
+   * - C6
+     - high
+     - Tap loads were uneven, one to four tap buffers a tap point.
+     - Open. The tap inputs spread 6.4 ps in r08, within the 7 ps share.
+     - run r08 level table (tap row)
+   * - C7
+     - high
+     - Branch groups had no diameter limit (75 um wires), and the macro-row
+       channels are split between the two band trees.
+     - Branch groups stay within 30 um. The channel split is stated in the
+       specification (open as a design change).
+     - run r08
+   * - C8
+     - high
+     - The enable timing of cloned gates is not budgeted, and a clone's
+       enable was the worst setup endpoint after the tree in t1 and t2.
+     - Open. Setup is repaired with the clones in place.
+     - run r08 setup at the tree stage and at sign-off
+   * - C9
+     - medium
+     - Five buffers stand above a tap input, not six, at about 40 ps each.
+     - Corrected in the specification.
+     - run r08 level table
+   * - C10
+     - medium
+     - The SRAM clock pins were counted twice, and 104 gates were given as
+       ``clk_core``'s.
+     - Counts corrected in the reports, the figures check and the
+       specification.
+     - run r08 (9,457 sinks at the tree stage)
+   * - C11
+     - medium
+     - SRAM leaf buffers were placed inside the macro halo, and the centre
+       buffer's channel was called the widest.
+     - SRAM leaf buffers stand 2.5 um from the macro. The comment and the
+       specification say how the channel is chosen.
+     - run r08 (legalization of the tree stage)
+   * - C12
+     - low
+     - The port-register balance, the runs behind the decisions (t1, t2),
+       the scan order within leaves and the equivalence of clones were not
+       stated or not measured.
+     - The balance is described in the specification and the runs are in
+       the run record. The scan order is not measured (open). Equivalence
+       is the sign-off ``equiv`` check on r08.
+     - run record r08, sign-off ``equiv``

@@ -214,6 +214,112 @@ Manufacturability rules
 - Every scan flop and every cell with five or more signal pins has one site of
   padding on each side, set before each legalization.
 
+Clocking
+--------
+
+``clk_core`` reaches 9,446 register clock pins and the ten SRAM clock pins
+(run r07). Synthesis gives 82 clock gates on ``clk_core`` and 22 on
+``clk_fab``, and one gate alone drives the 1,792 registers of the totals,
+spread along the bank row. With the tree builder's own tree that gate's
+branch set the latest arrival, and the gated branches came 50 to 100 ps
+after the ungated ones (runs r05 to r07). The tree is therefore built from
+the floorplan, so that every sink sees the same stages and nearly the same
+trunk wire.
+
+Leaf level
+~~~~~~~~~~
+
+Every clock gate is cloned after global placement, so that each copy drives
+one compact cluster of at most 16 of its registers within 20 um. The gates
+become LVT, as the clock buffers are, so that both follow the corners alike.
+The ungated registers of ``clk_core`` get a leaf buffer over clusters of the
+same size, and each SRAM clock pin gets its own leaf buffer just outside the
+macro halo, on the side that its pins face. Gates and leaf buffers are the
+leaf drivers. They start at the smallest size and are upsized until no
+clock pin below them sees more than 62 ps of slew at SS. Scan chains take
+the flops of one leaf driver in a row, so that most shift paths start and
+end on one leaf net. A clone computes the same enable as its original, and
+the sign-off equivalence check compares each register's clock.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+The ``clk_core`` port is on the south edge at x = 143.2 um. The bands lie
+between the core edges and the bank row, with their middles at
+y = 25.38 um (south) and y = 144.60 um (north).
+
+========= ======================================== ==============================
+Level     Place                                    Wire from the level above
+========= ======================================== ==============================
+root      beside the port, x = 143.2               (port)
+centre    x = 145.2, y = 85.0, in the channel       about 86 um
+          between bank 3 and the directory column
+band      x = 155.5, in the middle of each band    70 um to either band
+split1    x = 78.3 and 232.7                       77.2 um
+split2    x = 39.7, 116.9, 194.1, 271.3            38.6 um
+tap       x = 20.4 + 38.6 k, k = 0 to 7            19.3 um
+branch    centre of its leaf drivers               within the tap's region
+leaf      centre of its registers                  within the branch's group
+========= ======================================== ==============================
+
+The centre stands midway between the two band middles, so the north and
+south branches have the same length. It takes the channel beside the
+directory column, the one nearest the middle of the die that is at least
+8 um wide. Each band tree halves the core width at each level, so every tap
+point sees about 291 um of trunk wire and the same five buffers (BUFx16f,
+LVT) above it.
+
+Each leaf driver belongs to its nearest tap point. A branch buffer
+(BUFx16f) drives at most six leaf drivers within 30 um, and a tap buffer at
+most eight branch buffers, so that a busy tap point holds several tap
+buffers side by side. A single tap buffer with 18 branch buffers made its
+region 23 ps late (run t1). The leaf drivers in the macro-row channels go
+to the nearer band, so a channel can be split between the north and the
+south tree, which share only the root and the centre.
+
+The trunk nets are every net from the root to the inputs of the leaf
+drivers. They are routed on M6 and M7 only, at minimum width with double
+spacing, and their pins are clear of the kept tracks as every other shape
+is. Leaf nets, from the leaf drivers to the registers, are routed on M2 to
+M5. The port-register balance after the tree may add a buffer to a leaf
+net that holds a port register, and that leaf then has one stage more.
+
+Budget
+~~~~~~
+
+The limits are 350 ps of insertion and 80 ps of skew at SS over every
+register and SRAM clock pin. The tree stage judges them on placement
+estimates, with clock wire at the 19 ohm/um of M5. The trunks route on M6
+and M7 (12 ohm/um), and the stock tree of run r07 lost 20 to 25 ps of
+insertion and gained 5 ps of skew from the tree stage's estimate to the
+extracted wires. The levels share the limits as follows, at SS.
+
+=================== ========= =====================================================
+Part                Budget    Basis
+=================== ========= =====================================================
+port to tap input   215 ps    port wire and five buffers of about 40 ps (t1: 205)
+tap to sink         115 ps    tap, branch and leaf driver with their local wire
+margin              20 ps     placement estimate against extracted wires
+insertion           350 ps
+tap inputs          7 ps      equal stages, wire and tap loads above every tap
+tap and branch      25 ps     tap loads and the distance to each branch buffer
+leaf driver         30 ps     a clock gate against a leaf buffer, 1 to 16 loads
+leaf net            5 ps      at most 20 um
+margin              13 ps     placement estimate against extracted wires
+skew                80 ps
+=================== ========= =====================================================
+
+At FF the same tree takes about 0.65 of its SS delays. Skew there only
+matters for hold, which the flow repairs at FF with the tree in place.
+
+The unshared part of the tree between two sinks starts at the centre for
+sinks in different bands (about 200 ps at SS) and at a split or tap buffer
+for sinks in one band. The 5% OCV of the sign-off is applied by the timing
+tools on that part and is not in this budget.
+
+``clk_fab`` and ``clk_noc`` keep the tree builder's tree, built on their port
+nets only, so their cloned gates also stand at the leaf level.
+
 Budgets
 -------
 

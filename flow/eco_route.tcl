@@ -189,11 +189,37 @@ for {set attempt 1} {1} {incr attempt} {
   puts "attempt $attempt stopped on [join [lsort -unique $pins] {, }]: [access_reroute [lsort -unique $pins]] nets lose their wires"
 }
 
+# MARKERS
+# The nets named by a marker of the incremental route lose their wires and are routed again, twice at most
+set incremental_markers [expr {$method eq "incremental" ? [drc_count $drc_file] : -1}]
+for {set round 1} {$round <= 2 && $incremental_markers > 0} {incr round} {
+  set handle [open $drc_file]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  set count 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "marker round $round: $incremental_markers markers, $count nets lose their wires"
+  file delete $drc_file
+  if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+    puts "marker round $round stopped: $message"
+    set method "stopped in marker round $round"
+    set incremental_markers -1
+    break
+  }
+  set incremental_markers [drc_count $drc_file]
+  set method "incremental with $round marker rounds"
+}
+
 # FULL DETAILED ROUTE
 # Where the incremental route stops or leaves markers among the wires that stand, every signal wire goes and
 # the whole block is routed again from the guides, which the incremental global route has brought up to date.
 # Its slack stays within a few ps of the incremental route's, at the cost of a full detailed route.
-set incremental_markers [expr {$method eq "incremental" ? [drc_count $drc_file] : -1}]
 if {$incremental_markers != 0} {
   puts "incremental routing: $method, [expr {$incremental_markers < 0 ? "no" : $incremental_markers}] markers; the block is routed again from its guides"
   foreach net [$block getNets] {
@@ -203,7 +229,7 @@ if {$incremental_markers != 0} {
   }
   file delete $drc_file
   detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-  set method "full from the guides after the incremental route ([expr {$incremental_markers < 0 ? "DRT-1231" : "$incremental_markers markers"}])"
+  set method "full from the guides after the incremental route ([expr {$incremental_markers < 0 ? "$method" : "$incremental_markers markers"}])"
 }
 set handle [open $report_dir/eco_route.txt w]
 puts $handle [format "cells new or resized %d, nets routed again %d, detailed routing %s, markers %d" \
