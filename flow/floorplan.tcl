@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 puts "Scan flops: $swapped"
 
 # OUTLINE
-# The core is sized at the starting utilization from the scan netlist and the macros, 2:1 with the long side east-west
+# Frozen at RTL freeze. The core was sized then at the starting utilization from the scan netlist and the
+# macros, 2:1 with the long side east-west, and the RTL change of WALK_LIMIT kept it.
+lassign $die_outline die_width die_height
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -55,11 +57,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

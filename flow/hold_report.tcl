@@ -25,7 +25,7 @@ set hold_classes {"SRAM inputs" "scan SI" "input ports" "register to register" "
 proc hold_endpoints {scene margin} {
   set found [dict create]
   foreach class $::hold_classes {
-    dict set found $class {0 0.0 0.0}
+    dict set found $class {0 inf 0.0}
   }
   foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin] {
@@ -92,6 +92,7 @@ proc report_hold_classes {handle label endpoints} {
   puts $handle [format "  %-22s %9s %10s %12s %8s" class endpoints worst_ps total_ps buffers]
   foreach class $::hold_classes {
     lassign [dict get $endpoints $class] count worst total
-    puts $handle [format "  %-22s %9d %10.1f %12.1f %8d" $class $count $worst $total [dict get $buffers $class]]
+    set worst [expr {$count ? [format %.1f $worst] : "-"}]
+    puts $handle [format "  %-22s %9d %10s %12.1f %8d" $class $count $worst $total [dict get $buffers $class]]
   }
 }

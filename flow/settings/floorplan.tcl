@@ -1,3 +1,5 @@
+# Die width and height in um, frozen at RTL freeze, for a starting utilization of 0.48
+set die_outline {311.040 156.600}
 set core_utilization 0.48
 set core_aspect 0.5
 set core_margin 1.08
