@@ -41,7 +41,9 @@ foreach clock {clk_core clk_fab clk_noc} {
 }
 
 # RESETS
-# Each reset port is asynchronous in this mode too and feeds the two-flop synchronizer of its domain, so it has
-# no hold relation, as in functional mode. The test bypass also hands it to the registers, and the tester holds
-# both resets deasserted while it shifts, so the tester's budget above bounds those paths.
+# Each reset port is asynchronous in this mode too and feeds the two-flop synchronizer of its domain, so it
+# has no hold relation and is bounded by one period of its clock, as in functional mode. The test bypass
+# also hands it to the registers, and the tester holds both resets deasserted while it shifts.
+set shift_period [get_property [get_clocks clk_core] period]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

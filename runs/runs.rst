@@ -5,21 +5,22 @@ The runs that decided something, newest last. Timing is at SS with ideal
 clocks and 110 ps of setup uncertainty unless a record says otherwise.
 Overflow, DRC counts and hold after the tree come with routing.
 
-====== ============== ========= ============ ========== ========== ======= ========= ========= =========
-Run    Stage reached  Commit    Cells        WNS (ps)   TNS (ps)   Hold    Overflow  DRC       Core
-                                                                   (ps)                        (um2)
-====== ============== ========= ============ ========== ========== ======= ========= ========= =========
-r01    synthesis      c15a313   135,336 syn  n/a        n/a        n/a     n/a       n/a       n/a
-r02    placement      336f58d   88,024       -754.1     -195,169   +11.7   n/a       n/a       49,862
-r02    placement      c8b858f   109,967      -283.1     -105,245   +11.7   n/a       n/a       53,862
-r03    synthesis      c8b858f   65,409 syn   +21 (pre)  0          n/a     n/a       n/a       n/a
-r04    placement      fd15fe5   71,649       -89.7      -246.7     +11.7   n/a       n/a       47,520
-r04    placement      fd15fe5   71,866       -89.7      -97.9      +11.7   n/a       n/a       47,520
-r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a       n/a       47,703
-r05    global route   ff2e8b9   81,136       -27.2      -547.6     -8.0    0         n/a       47,703
-r06    sign-off       ff2e8b9   81,136       +13.3      0          -89.5   0         98        47,703
-r07    sign-off       d777b54   85,425       +21.2      0          -27.8   0         0         47,703
-====== ============== ========= ============ ========== ========== ======= ========= ========= =========
+====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
+Run    Stage reached  Commit    Cells        WNS (ps)   TNS (ps)   Hold    Overflow  DRC       Core      Hold
+                                                                   (ps)                        (um2)     buffers
+====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
+r01    synthesis      c15a313   135,336 syn  n/a        n/a        n/a     n/a       n/a       n/a       n/a
+r02    placement      336f58d   88,024       -754.1     -195,169   +11.7   n/a       n/a       49,862    n/a
+r02    placement      c8b858f   109,967      -283.1     -105,245   +11.7   n/a       n/a       53,862    n/a
+r03    synthesis      c8b858f   65,409 syn   +21 (pre)  0          n/a     n/a       n/a       n/a       n/a
+r04    placement      fd15fe5   71,649       -89.7      -246.7     +11.7   n/a       n/a       47,520    n/a
+r04    placement      fd15fe5   71,866       -89.7      -97.9      +11.7   n/a       n/a       47,520    n/a
+r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a       n/a       47,703    n/a
+r05    global route   ff2e8b9   81,136       -27.2      -547.6     -8.0    0         n/a       47,703    n/a
+r06    sign-off       ff2e8b9   81,136       +13.3      0          -89.5   0         98        47,703    n/a
+r07    sign-off       d777b54   85,425       +21.2      0          -27.8   0         0         47,703    12,755
+r08    ECO            f4f7e0f   @@R08CELLS   +48.4 own  0          +4.0    0         n/a       47,695    4,955
+====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
 placement. From r06 on, timing is sign-off's on extracted wires, hold is the
