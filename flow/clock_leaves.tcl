@@ -67,7 +67,7 @@ set index 0
 foreach cluster [cluster_split [pin_points $registers] $leaf_size $leaf_diameter_dbu] {
   incr index
   set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clkleaf_${leaf_clock}_$index]
-  set net [odb::dbNet_create $block clkleaf_${leaf_clock}_$index]
+  set net [odb::dbNet_create $block clknet_leaf_${leaf_clock}_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net

@@ -10,7 +10,7 @@ source flow/clock_clusters.tcl
 proc tree_buffer {name level master location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [string map {clktree_ clknet_} $name]]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   place_driver $inst $location
@@ -96,7 +96,7 @@ foreach iterm [$root_net getITerms] {
     set macro_box [$inst getBBox]
     set pin_x [$pin_box xCenter]
     set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_buffer] clkleaf_sram_[incr sram_index]]
-    set net [odb::dbNet_create $block clkleaf_sram_$sram_index]
+    set net [odb::dbNet_create $block clknet_sram_$sram_index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm disconnect

@@ -79,7 +79,8 @@ def write_cell_models(out_dir):
             target.write(line)
     with open(cells, "a") as target:
         for vt in ("L", "R", "SL"):
-            target.write(ICG_MODEL.format(name=f"ICGx1_ASAP7_75t_{vt}"))
+            for size in ("1", "2", "3", "4", "5"):
+                target.write(ICG_MODEL.format(name=f"ICGx{size}_ASAP7_75t_{vt}"))
 
     # Kit SRAMs, with the write made a plain store
     models = [cells]
