@@ -19,7 +19,8 @@ r04    placement      cdfe64c   70,551       -10.5      -28.5      +11.7   n/a  
 r05    global route   ff2e8b9   81,136       -27.2      -547.6     -8.0    0         n/a       47,703    n/a
 r06    sign-off       ff2e8b9   81,136       +13.3      0          -89.5   0         98        47,703    n/a
 r07    sign-off       d777b54   85,425       +21.2      0          -27.8   0         0         47,703    12,755
-r08    ECO            f4f7e0f   @@R08CELLS   +48.4 own  0          +4.0    0         n/a       47,695    4,955
+r08    ECO            f4f7e0f   78,602       +48.4 own  0          +4.0    0         n/a       47,695    4,955
+r09    sign-off       17b4c12   76,336       +50.6      0          +1.7    0         0         47,703    4,172
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -27,7 +28,8 @@ placement. From r06 on, timing is sign-off's on extracted wires, hold is the
 worst over every mode and corner, and DRC counts the deck's errors outside
 the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``,
-``r06_first_route_signoff.rst``, ``r07_routed_block.rst``. The layout picture
+``r06_first_route_signoff.rst``, ``r07_routed_block.rst``, ``r08_designed_clock_tree.rst``,
+``r09_routed_block.rst``. Hold buffers count every buffer that hold repair left in the database. The layout picture
 ``placed.png`` is the last run of r04, and ``routed.png`` is run r07.
 ``signoff.csv`` holds the main figures of run r07's sign-off, as written by
 ``signoff run --record``, and the sign-off's ``record`` check compares later

@@ -12,45 +12,50 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r07: the ten macros stand in one row north of
-centre, with the logic in the bands north and south of it. The picture shows
-M3, M4 and M7, since the 288-bit NoC link on M6 covers the whole die.
+The routed block of run r07 (a picture of run r09 was not made in this
+session): the ten macros stand in one row north of centre, with the logic in
+the bands north and south of it. ``make pictures`` draws the clock trunks in
+red over the cell outlines (`runs/routed.png`) and over the macros
+(`runs/clock_tree.png`).
 
-**Status: not signed off.** The block is routed at full size, with a GDS,
-and the whole sign-off has run on it (run r07): the verdict is SIGNOFF OPEN,
-with 24 checks passed, 6 not applicable and 4 open. Routing (one M4 marker
-beside the stacked directory SRAMs), slack (hold), clocks (clock slew at TT)
-and electrical (the `scan_en` tree's top level) stand in `signoff/pending`
-with their figures, together with the project's own checks that are not
-met.
+**Status: not signed off, no release.** Run r09 is routed on the frozen
+outline with the designed `clk_core` tree, and the whole sign-off ran on it
+(SIGNOFF FAIL). Hold, setup, clock slew and routing now pass, but the tree
+buffers of r09 shared their names with their nets, which broke the netlist
+checks. That is fixed in the scripts (commit f5c98ce) and needs a rebuild
+from placement, which has not run. Every open item stands in
+`signoff/pending` with its figure. Release 1.0 waits for a clean-checkout
+`make signoff` that passes.
 
-**RTL freeze.** The RTL is frozen, and with it the outline: the die is
-311.04 um wide and 156.60 um high (core 308.88 x 154.44 um). The floorplan
-check fails on any other die size, and later changes go through an ECO on
-the frozen database.
+**RTL freeze.** The outline is frozen: the die is 311.04 um wide and
+156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
+its settings. The RTL changed once after the freeze, for the WALK_LIMIT
+behaviour (specification, Point path), under the same outline.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | r07 sign-off |
-| Rate against the peak 1000 N / 28 | at least 0.98 | 1.0046 | r07 sign-off |
-| Bench, coverage, mutants | pass | pass (lines, branches 90%; mutants over both bars) | r07 sign-off, `make ci` |
-| Gate simulation, equivalence, RTL match | pass | pass | r07 sign-off |
-| Setup at SS, extracted (func) | 0 ps | +21.2 ps | r07 sign-off |
-| Hold, every mode and corner | 0 ps | -2.5 ps func FF (6 endpoints); -27.8 ps in shift (not met) | r07 sign-off |
-| Port registers from their clock's mean | 50 ps (sign-off), 30 ps per interface (plan) | sign-off passes; fill_ 37.3 ps per interface (not met) | r07 |
-| Clock slew at TT | 60 ps | 76.7 ps on 46 pins (not met) | r07 sign-off |
-| Core skew, insertion delay at SS | 80 ps, 350 ps | 120.3 ps, 288.8 to 409.1 ps (not met) | r07 figures script, extracted |
-| Static IR drop per rail | 3% | VDD 1.43%, VSS 1.08% | r07 sign-off |
-| DRC, LVS | no class beyond a stock block's; clean | pass; pass | r07 sign-off |
-| Router markers | 0 | 1 (M4, beside u_dir1) | r07 sign-off |
-| Kept tracks, padding (routed) | zero violations | 0 of 54,229 M6/M7 shapes; 0 of 18,926 padded cells | r07 rules script |
-| Clock-trunk wire on M6-M7 | all | 31.5 um in 49 pieces below M6 (not met) | r07 rules script |
-| Placed instances | about 50,000 planned, ceiling 100,000 | 71,070 placed, 85,425 after tree and hold repair | r07 |
-| SLVT share of cells | at most 35% | 3.9% | r07 |
+| Bench, coverage, mutants | pass | pass (17 bench runs; 29 of 30 mutants caught, 3 equivalent survivors argued in `signoff/pending`) | r09 sign-off |
+| Gate simulation, equivalence, RTL match | pass | failed on r09's duplicate net names; passed on r07 | r09 sign-off |
+| Setup at SS, extracted (func) | 0 ps | +50.6 ps | r09 sign-off |
+| Hold, every mode and corner | 0 ps | +1.7 ps | r09 sign-off |
+| Clock slew at TT | 60 ps | pass | r09 sign-off |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 56.0 ps, 277.5 to 333.5 ps on placement estimates; extracted figures of r09 not valid (missing parasitics) | r09 tree stage |
+| Port registers from their interface mean | 30 ps | within 24.3 ps on every interface (on partly annotated wires) | r09 figures script |
+| `scan_en` slew at SS | 0.32 ns | 0.42 ns on 18 second-level buffers (not met; 1.28 ns in r07) | r09 sign-off |
+| Router markers | 0 | 0 | r09 sign-off |
+| Static IR drop per rail | 3% | VDD 1.43%, VSS 1.08% (r09 failed on its netlist) | r07 sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | pass; pass | r09 sign-off |
+| Kept tracks, padding (routed) | zero violations | 0; 0 | r09 rules script |
+| Clock-trunk wire on M6-M7 | all | 44.7 um in 44 pieces below M6 (not met) | r09 rules script |
+| Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | r09 sign-off |
+| Hold buffers | (reported) | 4,172 (12,755 in r07) | r09 |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 71,000 placed | 71,765 placed, 76,336 after tree and repair | r09 |
+| SLVT share of cells | at most 35% | 3.6% at the tree stage | r09 |
 | Starting utilization | 48% | 48.4% | r07 |
-| Scan chains | one domain each, at most 360 flops | 34 chains, at most 360, all shift | r07 |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 338 flops | r09 floorplan check |
 | Power at the workload | (reported) | 87.6 mW | r07 sign-off |
 
 ## Layout of the repository
@@ -66,7 +71,7 @@ the frozen database.
 | `scripts/` | the floorplan, rules and figures checks, the scan shift and reset checks, the layout picture and the simulation script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | the runs table, a record of each deciding run, and the layout picture |
+| `runs/` | the runs table, a record of each deciding run, and the layout pictures |
 
 ## Tools
 
@@ -88,7 +93,7 @@ the floorplan and scan check on the placed database with its bad-input tests,
 `signoff run --early` on the placed database, the scan shift simulation and
 the four-state reset check, each with its bad-input test.
 
-`make signoff` builds the block to GDS and the hand-off views at 8 threads,
+`make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
 database. Each own check is also run on a planted fault and must fail there.
 
@@ -97,11 +102,14 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to that stage, in `build/flow` (`BUILD=` for another folder) |
-| `make droute`, `make eco`, `make finish`, `make gds` | detailed routing, the repair on extracted wires, fill, and the GDS |
-| `make views` | LEF, SPEF, SDC, netlist and a Liberty view for each corner, each corner in a session of its own |
+| `make droute`, `make eco`, `make finish`, `make gds` | detailed routing, the repair on extracted wires in both modes with incremental routing, fill, and the GDS |
+| `make handoff` | the hand-off folder from a finished build: database, GDS, LEF abstract with the kept tracks open, Liberty for SS, TT and FF (one session each), netlist, SPEF, SDC per mode, the rules report and the NoC pin order, each read back once |
+| `make handoff-test` | the hand-off checks on planted faults: a swapped NoC pin pair, a fully obstructed abstract and an SDC naming a missing pin |
+| `make noc-pin-order` | `doc/noc_pin_order.txt` generated again from the final database |
+| `make pictures` | `runs/routed.png` and `runs/clock_tree.png` from the final DEF |
 | `make check-floorplan` | the floorplan, frozen outline and scan check on the placed database |
 | `make check-rules` | kept tracks, clock-trunk layers and padding on the routed database |
-| `make check-figures` | starting utilization, SLVT share, clk_core skew and insertion on extracted wires |
+| `make check-figures` | starting utilization, SLVT share, skew and insertion of every clock at SS and FF, and the port registers of each interface, on extracted wires |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain, and the four-state reset check |
 | `make early` | `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one bench run in Verilator |
