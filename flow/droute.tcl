@@ -14,12 +14,41 @@ if {$overflow > 0 || $setup_slack < $limit} {
 read_db $build_dir/trunk.odb
 set block [ord::get_db_block]
 
+# TRUNKS
+# The trunks come in routed from the trunk stage. The detailed router routes only nets with guides and rips up
+# no wire of a net without them, so the trunks lose their guides and stay as they are.
+set handle [open $report_dir/clock_trunks.txt]
+set trunk_names [split [string trim [read $handle]] \n]
+close $handle
+set guides 0
+set trunk_wires [dict create]
+foreach name $trunk_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "trunk net $name is not routed in trunk.odb"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+    incr guides
+  }
+  set wire [$net getWire]
+  dict set trunk_wires $name [list [$wire getLength] [$wire count]]
+}
+puts "[llength $trunk_names] trunks lose $guides guides"
+
 # DETAILED ROUTING
 # The guides of global routing and the layer range are read from the database, so no signal goes above M7.
-# The trunks come in routed, and the router leaves them as they are.
 set top [[[ord::get_db] getTech] findRoutingLayer [$block getMaxRoutingLayer]]
 if {[$top getName] ne [lindex $signal_layers end]} {
   error "trunk.odb routes up to [$top getName], not [lindex $signal_layers end]"
 }
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set changed {}
+dict for {name fingerprint} $trunk_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [list [$wire getLength] [$wire count]] ne $fingerprint} {
+    lappend changed $name
+  }
+}
+puts "trunks that detailed routing changed: [llength $changed][expr {[llength $changed] ? " ([join $changed {, }])" : ""}]"
 write_db $build_dir/route.odb

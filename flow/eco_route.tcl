@@ -120,10 +120,30 @@ foreach net [dict values $touched] {
 puts "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion
 
+# TRUNKS
+# The trunks were routed alone in the trunk stage. The detailed router rips up no wire of a net without guides,
+# so every trunk that the repair left alone loses its guides and stays as it is, here and in a full route.
+set handle [open $report_dir/clock_trunks.txt]
+set trunk_names [split [string trim [read $handle]] \n]
+close $handle
+set held_trunks [dict create]
+foreach name $trunk_names {
+  if {[dict exists $touched $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "trunk net $name is not routed in [file tail $::env(DATABASE)]"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  dict set held_trunks $name 1
+}
+puts "[dict size $held_trunks] trunks held as routed, [expr {[llength $trunk_names] - [dict size $held_trunks]}] routed again"
+
 # INCREMENTAL DETAILED ROUTE
 # The router can stop on a pin whose access point it no longer finds among the wires that stand
-# (DRT-1231). The nets of the named cell and of every cell beside it then lose their wires too, and
-# routing runs again, at most three times.
+# (DRT-1231). The nets of the named cell and of every cell beside it then lose their wires too, held trunks
+# excepted, and routing runs again, at most three times.
 proc access_reroute {pins} {
   set block [ord::get_db_block]
   set reach [expr {$::eco_access_reach * [$block getDbUnitsPerMicron]}]
@@ -142,7 +162,8 @@ proc access_reroute {pins} {
       if {[[$other getMaster] isBlock]} continue
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+            ![dict exists $::held_trunks [$net getName]]} {
           odb::dbWire_destroy [$net getWire]
           incr count
         }
@@ -190,7 +211,8 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # MARKERS
-# The nets named by a marker of the incremental route lose their wires and are routed again, twice at most
+# The nets named by a marker of the incremental route lose their wires and are routed again, twice at most.
+# A held trunk keeps its wire, since it has no guides to be routed again from.
 set incremental_markers [expr {$method eq "incremental" ? [drc_count $drc_file] : -1}]
 for {set round 1} {$round <= 2 && $incremental_markers > 0} {incr round} {
   set handle [open $drc_file]
@@ -199,7 +221,8 @@ for {set round 1} {$round <= 2 && $incremental_markers > 0} {incr round} {
   set count 0
   foreach name $names {
     set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+        ![dict exists $held_trunks [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
@@ -217,13 +240,15 @@ for {set round 1} {$round <= 2 && $incremental_markers > 0} {incr round} {
 }
 
 # FULL DETAILED ROUTE
-# Where the incremental route stops or leaves markers among the wires that stand, every signal wire goes and
-# the whole block is routed again from the guides, which the incremental global route has brought up to date.
+# Where the incremental route stops or leaves markers among the wires that stand, every signal wire but the
+# held trunks goes and the whole block is routed again from the guides, which the incremental global route has
+# brought up to date.
 # Its slack stays within a few ps of the incremental route's, at the cost of a full detailed route.
 if {$incremental_markers != 0} {
   puts "incremental routing: $method, [expr {$incremental_markers < 0 ? "no" : $incremental_markers}] markers; the block is routed again from its guides"
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL" &&
+        ![dict exists $held_trunks [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -231,17 +231,43 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# REPAIR PASS
-# A trunk of the first pass may run through the pin window of another trunk. Those trunks are routed
-# again, each with windows at its own pins only. The trunks that stay lose their guides too, so that no
-# marker rips them up here.
-set repair [dict create]
-foreach piece [low_pieces $trunks] {
-  set name [lindex $piece 0]
-  dict set repair $name [dict get $trunks $name]
+# Trunks named by a marker of a detailed routing report
+proc marked_trunks {file} {
+  global trunks
+  set marked [dict create]
+  if {![file exists $file]} {
+    return $marked
+  }
+  set handle [open $file]
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]] {
+    set name [string range $name 4 end]
+    if {[dict exists $trunks $name]} {
+      dict set marked $name [dict get $trunks $name]
+    }
+  }
+  close $handle
+  return $marked
 }
-puts "trunks with wire below $trunk_bottom outside their own pin windows: [dict size $repair][expr {[dict size $repair] ? " ([join [dict keys $repair] {, }])" : ""}]"
-if {[dict size $repair]} {
+
+# REPAIR ROUNDS
+# A trunk of the first pass may run through the pin window of another trunk. Those trunks, and the trunks
+# that a marker names, are routed again, each with windows at its own pins only. The trunks that stay lose
+# their guides too, so that no marker rips them up here. The full detailed route leaves every trunk as it is,
+# so the rounds go on until no trunk has wire outside its windows and no marker is left, or trunk_repair_rounds
+# have run.
+set markers [drc_count $report_dir/trunk_drc.rpt]
+set marked [marked_trunks $report_dir/trunk_drc.rpt]
+for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
+  set repair $marked
+  foreach piece [low_pieces $trunks] {
+    set name [lindex $piece 0]
+    dict set repair $name [dict get $trunks $name]
+  }
+  puts "round $round: $markers markers; trunks with wire below $trunk_bottom outside their own pin windows or named by a marker: [dict size $repair][expr {[dict size $repair] ? " ([join [dict keys $repair] {, }])" : ""}]"
+  if {![dict size $repair] && !$markers} break
+  if {![dict size $repair]} {
+    error "$markers markers of the trunk stage name no trunk"
+  }
   set trunk_guides [set_aside_guides $repair]
 
   # Blockages cover each repaired trunk's guides and trunk_repair_margin beyond. Holes are left at its own
@@ -270,7 +296,9 @@ if {[dict size $repair]} {
         dict lappend holes $layer_name [grow $pin $window_reach]
       }
     }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   dict for {name net} $trunks {
     if {[dict exists $repair $name]} continue
@@ -298,12 +326,15 @@ if {[dict size $repair]} {
   puts "[dict size $repair] trunks, [llength $blockages] blockages on [join $blocked_layers -]"
 
   # A second detailed_route in one session keeps the design it read first and misses the new blockages, so
-  # pin_access reads the database afresh before it. One iteration only: markers left on these trunks are
-  # cleared by the full detailed route.
+  # pin_access reads the database afresh before it
   set start [clock seconds]
+  set report $report_dir/trunk_repair_${round}_drc.rpt
+  file delete $report
   pin_access
-  detailed_route -output_drc $report_dir/trunk_repair_drc.rpt -droute_end_iter 1 -verbose 1
-  puts "repair pass: [drc_count $report_dir/trunk_repair_drc.rpt] markers, [expr {[clock seconds] - $start}] s"
+  detailed_route -output_drc $report -droute_end_iter $trunk_repair_iterations -verbose 1
+  set markers [drc_count $report]
+  set marked [marked_trunks $report]
+  puts "repair round $round: $markers markers, [expr {[clock seconds] - $start}] s"
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
@@ -322,6 +353,11 @@ foreach piece $pieces {
 }
 puts "trunk wire below $trunk_bottom outside its own pin windows: [llength $pieces] pieces, [microns $length] um in\
   [llength [lsort -unique [lmap piece $pieces {lindex $piece 0}]]] of [dict size $trunks] trunks"
+
+set handle [open $report_dir/trunk_stage.txt w]
+puts $handle [format "pieces %d length_um %s markers %d" [llength $pieces] [microns $length] $markers]
+close $handle
+puts "trunk stage: [llength $pieces] pieces, [microns $length] um, $markers markers"
 
 restore_guides $other_guides
 write_db $build_dir/trunk.odb

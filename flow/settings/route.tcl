@@ -24,6 +24,10 @@ set trunk_spacing 0.064
 set trunk_window_reach 0.7
 set trunk_repair_margin 3.0
 set trunk_repair_clearance 0.12
+# Rounds of repair, and the detailed router's iterations in each. The full detailed route leaves the trunks as
+# they are, so the trunk stage itself must end with no marker on them.
+set trunk_repair_rounds 3
+set trunk_repair_iterations 20
 
 # DETAILED ROUTING GATE
 set route_setup_limit -50
