@@ -174,13 +174,22 @@ sim:
 	scripts/sim.sh waiuku_icp_tb tb/waiuku_icp_tb.sv +test=$(TEST)
 
 # CONTINUOUS INTEGRATION
-# The committed vectors must equal what the model generates now
+# The committed vectors must equal what the model generates now. The function checks of the sign-off command
+# and the flow to placement with its checks share no file, so they run side by side, each at THREADS; the
+# flow's own targets run one after another.
+.PHONY: ci-function ci-flow
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat tests/cases
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow THREADS=$(THREADS)
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
-	$(MAKE) place check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck reset-xcheck-test
+
+ci-flow:
+	$(MAKE) -j1 place check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck reset-xcheck-test \
+	  THREADS=$(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
