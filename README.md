@@ -93,11 +93,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/waiuku_icp.toml --only lock,design,bench,coverage,mutants`,
-the reference model's own cases, the flow from synthesis through placement,
-the floorplan and scan check on the placed database with its bad-input tests,
+It runs the reference model's own cases, then two parts side by side, each
+at 8 threads: `signoff run signoff/waiuku_icp.toml --only lock,design,bench,coverage,mutants`,
+and the flow from synthesis through placement, followed by the floorplan and
+scan check on the placed database with its bad-input tests,
 `signoff run --early` on the placed database, the scan shift simulation and
-the four-state reset check, each with its bad-input test.
+the four-state reset check, each with its bad-input test. A dry run of
+`.ci/run` from a clean clone of commit 82f0519, with an empty HOME, passed
+in 1,175 s while a `make signoff` ran beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
