@@ -14,6 +14,34 @@ if {$overflow > 0 || $setup_slack < $limit} {
 read_db $build_dir/trunk.odb
 set block [ord::get_db_block]
 
+# Every wire and via of a net, sorted, so that two encodings of the same wiring compare equal
+proc wire_geometry {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
 # TRUNKS
 # The trunks come in routed from the trunk stage. The detailed router routes only nets with guides and rips up
 # no wire of a net without them, so the trunks lose their guides and stay as they are.
@@ -31,8 +59,7 @@ foreach name $trunk_names {
     odb::dbGuide_destroy $guide
     incr guides
   }
-  set wire [$net getWire]
-  dict set trunk_wires $name [list [$wire getLength] [$wire count]]
+  dict set trunk_wires $name [wire_geometry $net]
 }
 puts "[llength $trunk_names] trunks lose $guides guides"
 
@@ -44,9 +71,8 @@ if {[$top getName] ne [lindex $signal_layers end]} {
 }
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set changed {}
-dict for {name fingerprint} $trunk_wires {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [list [$wire getLength] [$wire count]] ne $fingerprint} {
+dict for {name geometry} $trunk_wires {
+  if {[wire_geometry [$block findNet $name]] ne $geometry} {
     lappend changed $name
   }
 }
