@@ -291,8 +291,13 @@ is. The detailed router weighs route guides only in its first pass, and in
 runs r09 and r11 it joined close trunk pins on M3 and changed M6 tracks on
 M5 (44.7 and 64.4 um below M6). The trunks are therefore routed alone
 before every other net, with M2 to M5 blocked outside a 0.7 um window
-around each trunk pin. Leaf nets, from the leaf drivers to the registers, are routed on M2 to
-M5. The port-register balance after the tree may add a buffer to a leaf
+around each trunk pin. A trunk that still runs below M6 outside its own
+windows, or that a marker names, is routed again in rounds, with blockages
+around its guides and holes at its own pins only, until none is left. The
+full detailed route and the ECO route then take the trunks' guides away,
+and the router leaves a net without guides as it is, so the trunks reach
+the final database as the trunk stage routed them. Leaf nets, from the
+leaf drivers to the registers, are routed on M2 to M5. The port-register balance after the tree may add a buffer to a leaf
 net that holds a port register, and that leaf then has one stage more.
 
 Budget
