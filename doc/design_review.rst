@@ -257,3 +257,63 @@ pending list or the run record says so.
        the run record. The scan order is not measured (open). Equivalence
        is the sign-off ``equiv`` check on r08.
      - run record r08, sign-off ``equiv``
+
+Closure items
+-------------
+
+The closure of the routed block was worked as seven classes of fault. Each
+row names the run or test whose result shows the class closed, or says
+what stays open. Run r15 is the release run (runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Class
+     - Fix
+     - Covered by
+   * - Clock structure of ``clk_core``
+     - A tree derived from the floorplan (specification, Clocking): root,
+       trunk to the centre, a binary tree along each band, taps, branch
+       and leaf drivers; clock gates cloned over clusters of their
+       registers; SRAM clock pins on their nearest leaf (findings C1 to
+       C12 above).
+     - run r15: figures script on extracted wires (skew and insertion of
+       every clock at SS and FF, port registers of each interface); sign-off
+       ``clocks`` and ``equiv``
+   * - Hold
+     - Skew first, chain order by placement, scan inputs in shift mode, and
+       the reset ports treated alike in both modes' constraints; hold
+       endpoints reported by class before and after each repair.
+     - run r15: sign-off ``slack`` (every mode and corner); the hold class
+       reports of the tree, shift and ECO stages; hold buffers in the runs
+       table
+   * - ``scan_en`` distribution
+     - A root buffer beside the port and a planned distribution, upper
+       levels by halving, built in the place stage.
+     - runs r10 and r11: sign-off ``electrical``; the planted name clash of
+       the floorplan check
+   * - Router marker beside the directory SRAMs
+     - ``u_dir0`` stands 2.16 um above ``u_dir1``; the floorplan check holds
+       the gap.
+     - every routed run since r09 (no marker); the floorplan check's
+       planted case of the old placement
+   * - Clock-trunk wire below M6
+     - The trunk stage routes the trunks alone with M2 to M5 blocked outside
+       their pin windows, repairs in rounds, and later routing holds the
+       trunks by taking their guides.
+     - runs r14 and r15: the rules script on the final database (0 pieces)
+   * - ECO stage
+     - Legalization of new cells only, under the padding rule; repair in
+       both modes at both corners on extracted wires; incremental routing
+       with marker rounds; held trunks.
+     - run r15: the ECO stage of ``make signoff`` (9 cells, 18 nets routed
+       again incrementally, no marker) and the rules script after it
+   * - Design items
+     - ``walk_limit_change``: a change of WALK_LIMIT waits for the walk in
+       flight (specification, Point path). ``placed_instances``: the size
+       plan at N = 4 (specification, Size). ``mutant_survivors``: three
+       survivors argued equivalent in the pending list.
+     - bench ``+test=directory`` (its directed section failed on the old
+       RTL); sign-off ``size`` and ``mutants``; the pending list's
+       ``mutant_survivors`` row

@@ -5,7 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r11, a ``make signoff`` from a clean checkout, whose
+are those of run r15, the release run, a ``make signoff`` from a clean
+checkout of release 1.0, whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -52,32 +53,32 @@ the Liberty views assume there, to the rising clock pin of every register
 and SRAM. Each sink is taken midway between its early and late arrival, on
 the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
-9 to 15 ps later at SS, because it includes the ``BUFx2_ASAP7_75t_R``
+8.6 to 14.6 ps later at SS in run r15, because it includes the ``BUFx2_ASAP7_75t_R``
 driver of the SDC and leaves the SRAMs out.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    233.4/269.0/290.9  r11        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    151.0/171.5/188.8  r11        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     150.5/164.2/187.6  r11        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     90.7/99.6/114.7    r11        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     164.3/172.1/179.0  r11        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     115.3/121.9/127.7  r11        hand-off, OpenSTA
-port registers from their mean at SS      core 16.0,         r11        sign-off ``clocks``
-                                          fab 22.1, noc 7.9
-``fill_`` registers from their own mean   12.2               r11        figures script
+clk_core insertion at SS, min/mean/max    232.9/266.6/285.2  r15        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    148.6/169.7/184.9  r15        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     151.7/164.9/186.6  r15        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     91.3/99.9/113.9    r15        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     164.3/172.3/179.1  r15        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     115.3/122.0/127.8  r15        hand-off, OpenSTA
+port registers from their mean at SS      core 14.2,         r15        sign-off ``clocks``
+                                          fab 20.6, noc 7.9
+``fill_`` registers from their own mean   11.5               r15        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +41.2              r11        sign-off
-hold slack, func / shift                  +4.3 / +4.3        r11        sign-off
-power at the workload (estimate)          90.0 mW, SRAMs     r11        sign-off ``power``
+setup slack at SS, func                   +38.9              r15        sign-off
+hold slack, func / shift                  +4.4 / +4.4        r15        sign-off
+power at the workload (estimate)          90.0 mW, SRAMs     r15        sign-off ``power``
                                           65.3 mW
-static IR drop, VDD (estimate)            1.62% (11.3 mV)    r11        sign-off ``ir``
-static IR drop, VSS (estimate)            1.04% (7.3 mV)     r11        sign-off ``ir``
-chip share of the 3% at the pins, VDD     1.38% (9.7 mV)     r11        3% less the block's
-chip share of the 3% at the pins, VSS     1.96% (13.7 mV)    r11        3% less the block's
-scan chains, flops per chain              core 337 to 338,   r11        flow scan report
+static IR drop, VDD (estimate)            1.62% (11.3 mV)    r15        sign-off ``ir``
+static IR drop, VSS (estimate)            1.04% (7.3 mV)     r15        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.38% (9.7 mV)     r15        3% less the block's
+chip share of the 3% at the pins, VSS     1.96% (13.7 mV)    r15        3% less the block's
+scan chains, flops per chain              core 337 to 338,   r15        flow scan report
                                           fab 274 to 275,
                                           noc 292
 ========================================= ================== ========== =====================
@@ -219,12 +220,10 @@ being handed off, and fails on any difference.
 Open items
 ----------
 
-Run r11 is not signed off. Its sign-off failed only on a stale pending row
-and on the record of an older run, and both are put right. One own check
-stands open:
-
-- 64.4 um of clock-trunk wire lies below M6 in 53 pieces
-  (``reports/check_rules.txt``), mostly short M3 links between neighbouring
-  pins of one trunk and M5 jogs between M6 tracks. The trunk wire on M6 and
-  M7 is 7,354 um. The flow's trunk stage, which routes the trunks alone
-  first, has not yet run in a ``make signoff``.
+None for integration. Run r15 gave SIGNOFF PASS, and every own check
+passed on its final database, the rules check included: all 330 clock-trunk
+nets lie on M6 and M7 outside their pin windows (3,946 um on M6 and
+3,497 um on M7), and no shape stands on or within spacing of a kept track
+(``reports/check_rules.txt``). The project's pending list keeps one row,
+the argument that three surviving mutants of the sign-off's mutant run are
+equivalent to the design.

@@ -325,8 +325,9 @@ margin              13 ps     placement estimate against extracted wires
 skew                80 ps
 =================== ========= =====================================================
 
-Run r11 gives these arrivals at SS, on placement estimates at the tree
-stage and on extracted wires after routing.
+Run r15 gives these arrivals at SS, on placement estimates at the tree
+stage (the same as run r11's, whose tree stage had the same inputs) and on
+extracted wires after routing.
 
 =============== ====================== =========================
 Level           Tree stage (ps)        Extracted (ps)
@@ -339,16 +340,16 @@ split2          176.8 to 177.2
 tap             205.1 to 211.3
 branch          233.5 to 259.0
 leaf driver     257.2 to 293.6
-sink            277.5 to 333.5         247.6 to 305.1
-skew            56.0                   57.5
+sink            277.5 to 333.5         246.9 to 299.2
+skew            56.0                   52.3
 =============== ====================== =========================
 
 The extracted insertion is about 30 ps below the estimate, since the trunks
 on M6 and M7 have less resistance than the M5 wire of the estimate. The
-skew moved by 1.5 ps.
+skew moved by 3.7 ps.
 
-At FF the same tree takes about 0.65 of its SS delays (run r11, extracted:
-151.9 to 188.8 ps, skew 36.9 ps). Skew there only
+At FF the same tree takes about 0.65 of its SS delays (run r15, extracted:
+149.3 to 183.0 ps, skew 33.6 ps). Skew there only
 matters for hold, which the flow repairs at FF with the tree in place.
 
 The unshared part of the tree between two sinks starts at the centre for
@@ -486,7 +487,9 @@ loads and 70 delay buffers, of which 15 balance the port registers.
 Run r11, with the designed tree, hold repaired at its causes and the
 ``scan_en`` upper levels built by halving, has 65,850 cells after synthesis,
 71,961 placed, 75,015 after the tree and its repair and 76,527 at sign-off.
-It holds 4,166 hold buffers, against 12,755 in run r07.
+It holds 4,166 hold buffers, against 12,755 in run r07. Run r15, the
+release run, has the same counts up to the tree and 76,521 cells at
+sign-off, with 4,160 hold buffers.
 
 The planned size at N = 4 is therefore about 66,000 cells after synthesis,
 72,000 placed and at most 85,500 after the clock tree and hold repair. This is the

@@ -23,6 +23,9 @@ r08    ECO            f4f7e0f   78,602       +48.4 own  0          +4.0    0    
 r09    sign-off       17b4c12   76,336       +50.6      0          +1.7    0         0         47,703    4,172
 r10    hand-off       933e543   76,527       +41.2      0          +4.3    0         0         47,703    4,166
 r11    sign-off       bf4e345   76,527       +41.2      0          +4.3    0         0         47,703    4,166
+r12    ECO (ended)    b4acc5b   n/a          n/a        n/a        n/a     0         0         47,703    n/a
+r14    sign-off       00dba8b   76,521       +38.9      0          +4.4    0         0         47,703    4,160
+r15    release        f2fa1ea   76,521       +38.9      0          +4.4    0         0         47,703    4,160
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -31,9 +34,11 @@ worst over every mode and corner, and DRC counts the deck's errors outside
 the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``,
 ``r06_first_route_signoff.rst``, ``r07_routed_block.rst``, ``r08_designed_clock_tree.rst``,
-``r09_routed_block.rst``, ``r10_scan_enable_tree.rst``, ``r11_routed_block.rst``. Hold buffers count every
+``r09_routed_block.rst``, ``r10_scan_enable_tree.rst``, ``r11_routed_block.rst``, ``r14_trunk_stage.rst`` (r12
+and r14), ``r15_release.rst``. Hold buffers count every
 buffer that hold repair left in the database. Run r10's figures come from a sign-off started by hand on its
 build after the hand-off had stopped ``make``, and r11 is the first clean-checkout ``make signoff``. The
-layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r11.
+layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r15. Run r12
+ended in its ECO stage when the machine was replaced; its DRC column is the detailed route's.
 ``signoff.csv`` holds the main figures of run r11's sign-off, as written by ``signoff run --record`` on
 r11's build, and the sign-off's ``record`` check compares later runs with it.

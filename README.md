@@ -12,24 +12,22 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r11. The ten macros stand in one row north of
-centre, with the logic in the bands north and south of it, and the clock
-trunks are drawn in red over the cell outlines. `make pictures` draws this
-picture and `runs/clock_tree.png`, the trunks over the macros alone.
+The routed block of run r15, the release run. The ten macros stand in one
+row north of centre, with the logic in the bands north and south of it, and
+the clock trunks are drawn in red over the cell outlines. `make pictures`
+draws this picture and `runs/clock_tree.png`, the trunks over the macros
+alone.
 
-**Status: not signed off, no release.** Run r11, the first `make signoff`
-from a clean checkout (commit bf4e345), passed every sign-off check that
-judges the block. Its verdict was SIGNOFF FAIL only because the pending row
-for `scan_en` slew no longer had anything under it and the sign-off record
-still held run r07's figures. Commit 31b7649 removes the row. A
-`signoff run --record` from a clean clone of that commit, on r11's build
-(not rebuilt), then gave SIGNOFF PASS with 27 checks passed and wrote
-`runs/signoff.csv` from r11. One own check is not met: 64.4 um of
-clock-trunk wire lies below M6. The trunk stage that cures it (commit
-a492216) passed on run r09's routes but has not run in a `make signoff`.
-Release 1.0 waits for a clean-checkout run with that stage, so no
-`signoff run --release` was made. Each open item stands in
-`signoff/pending` with its figure. The hand-off was built from run r11.
+**Status: signed off, release 1.0 (commit f2fa1ea).** Run r15, `make
+signoff` on 8 threads from a clean checkout of f2fa1ea with an empty build
+folder, gave SIGNOFF PASS (28 checks passed, six not applicable), and every
+own check passed on its final database, the rules check included.
+`signoff run signoff/waiuku_icp.toml --release` on r15's build, from a
+clean clone of the same commit beside the locked limits, then gave
+SIGNOFF PASS with 29 checks passed, the lock among them, and the report
+marks it a release (`runs/r15_release.rst`). The figures below are r15's. `signoff/pending` keeps one own row: the
+argument that three surviving mutants are equivalent to the design. The
+hand-off was built from run r15.
 
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
@@ -38,27 +36,27 @@ behaviour (specification, Point path), under the same outline.
 
 ## Targets and results
 
-All figures are from run r11 (commit bf4e345) unless the row says otherwise.
+All figures are from run r15 (commit f2fa1ea) unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | sign-off bench |
 | Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.3%, branches 96.3%; 29 of 30 mutants caught, 3 equivalent survivors argued in `signoff/pending`) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
-| Setup at SS, extracted (func) | 0 ps | +41.2 ps | sign-off |
-| Hold, every mode and corner | 0 ps | +4.3 ps | sign-off |
-| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.282 ns, 10.2 fF (`scan_en` 0.42 ns in r09) | sign-off |
-| Clock slew at TT | 60 ps | 44.1 ps | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 57.5 ps, 247.6 to 305.1 ps (FF: 36.9 ps, 151.9 to 188.8 ps) | figures script |
-| Port registers from their interface mean | 30 ps | within 12.2 ps on every interface | figures script |
+| Setup at SS, extracted (func) | 0 ps | +38.9 ps | sign-off |
+| Hold, every mode and corner | 0 ps | +4.4 ps | sign-off |
+| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.282 ns, 10.3 fF (`scan_en` 0.42 ns in r09) | sign-off |
+| Clock slew at TT | 60 ps | 44.2 ps | sign-off |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 52.3 ps, 246.9 to 299.2 ps (FF: 33.6 ps, 149.3 to 183.0 ps) | figures script |
+| Port registers from their interface mean | 30 ps | within 11.8 ps on every interface | figures script |
 | Router markers | 0 | 0 | sign-off |
 | Static IR drop per rail | 3% | VDD 1.62%, VSS 1.04% (estimates) | sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | sign-off |
 | Kept tracks, padding (routed) | zero violations | 0; 0 | rules script |
-| Clock-trunk wire on M6-M7 | all | 64.4 um in 53 pieces below M6 (not met; with the trunk stage 0 on r09's routes, and 1.35 um in 5 pieces on the detailed route of run r12, which was still running) | rules script |
+| Clock-trunk wire on M6-M7 | all | all: 3,946 um on M6 and 3,497 um on M7, none below M6 outside the pin windows (r11: 64.4 um in 53 pieces) | rules script |
 | Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | sign-off |
-| Hold buffers | (reported) | 4,166 (12,755 in r07) | flow logs |
-| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 71,961 placed, 76,527 at sign-off | flow report, sign-off |
+| Hold buffers | (reported) | 4,160 (12,755 in r07) | flow logs |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 71,961 placed, 76,521 at sign-off | flow report, sign-off |
 | SLVT share of cells | at most 35% | 3.8% | figures script |
 | Starting utilization | 48% | 48.4% | figures script |
 | Scan chains | one domain each, at most 360 flops | 34 chains, at most 338 flops; all 34 shift on the final database | floorplan check, scan shift |
