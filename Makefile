@@ -199,7 +199,8 @@ FORCE:
 # OWN CHECKS
 # They read the build folder and write only under build/owncheck, so they never start a flow stage
 OWNCHECK = build/owncheck/$(notdir $(BUILD))
-.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-rules check-rules-test check-figures check-figures-test
+.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-rules check-rules-test check-figures check-figures-test \
+  check-crossings check-crossings-test
 
 SCAN_DB ?= $(BUILD)/place.odb
 scan-shift:
@@ -271,6 +272,25 @@ check-figures-test:
 	fi
 	@echo "check_figures failed on the SLVT-heavy copy as it should:"; grep "^FAIL SLVT" $(OWNCHECK)/tests/slvt.log
 
+# A V6 via with its enclosures at every crossing of a kept M6 and a kept M7 track, on the hand-off's abstract
+check-crossings:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/check_crossings.py $(BUILD)/handoff/waiuku_icp.lef 2>&1 | tee $(OWNCHECK)/check_crossings.log
+
+# An M7 square inside the via's M7 enclosure at the crossing of kept M6 track 1224 and kept M7 track 2429, off
+# the M7 track's centre line, in a copy of the abstract
+check-crossings-test:
+	@mkdir -p $(OWNCHECK)/tests
+	python3 tests/cases/plant_crossing_shape.py $(BUILD)/handoff/waiuku_icp.lef $(OWNCHECK)/tests/crossing_shape.lef
+	@if python3 scripts/check_crossings.py $(OWNCHECK)/tests/crossing_shape.lef > $(OWNCHECK)/tests/crossing_shape.log 2>&1; then \
+	  echo "check_crossings passed the planted obstruction"; exit 1; \
+	fi
+	@if ! grep -q "^FAIL .*(1 of [0-9]* crossings blocked, first M6 track 1224 at y 78.352 um and M7 track 2429 at x 155.472 um by OBS M7" \
+	    $(OWNCHECK)/tests/crossing_shape.log; then \
+	  echo "check_crossings failed but did not name the planted crossing alone, see $(OWNCHECK)/tests/crossing_shape.log"; exit 1; \
+	fi
+	@echo "check_crossings failed on the planted obstruction as it should:"; grep "^FAIL" $(OWNCHECK)/tests/crossing_shape.log
+
 # PICTURES
 # The routed block with its clock trunks in red over the cell outlines, and the trunks alone over the macros
 .PHONY: pictures
@@ -292,7 +312,8 @@ signoff:
 
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-test check-rules check-rules-test check-figures check-figures-test \
-	  reset-xcheck reset-xcheck-test scan-shift-test handoff-test BUILD=$(BUILD) THREADS=$(THREADS)
+	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test BUILD=$(BUILD) \
+	  THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
 
 include handoff.mk

@@ -192,8 +192,13 @@ Routing over the block
   M7. Its metal obstructions carry ``DESIGNRULEWIDTH`` of a minimum wire,
   because the rules check holds every shape of the block out of that
   channel with the spacing its own width needs.
-- A top-level route crosses straight over the block on one kept track.
-  Turns and vias between crossing channels have not been checked.
+- A top-level route crosses straight over the block on one kept track, or
+  turns from a kept M6 track to a kept M7 track at any crossing.
+  ``make check-crossings`` places the technology's default VIA67 at each of
+  the 475,308 crossings and finds no pin or obstruction of the abstract on
+  M6, V6 or M7 within minimum spacing of its cut or enclosures (run r15's
+  abstract). The via fits with no margin, because its enclosures extend
+  only along the tracks. End-of-line and corner spacing are not checked.
 - Every other route and every top-level cell keeps out of the block's
   outline.
 
