@@ -291,6 +291,44 @@ check-crossings-test:
 	fi
 	@echo "check_crossings failed on the planted obstruction as it should:"; grep "^FAIL" $(OWNCHECK)/tests/crossing_shape.log
 
+# POWER RECORD
+# Power by part and clock gating from a sign-off run's power table and activity, and leakage at SS
+SIGNOFF_DIR ?= build/signoff
+.PHONY: power-parts power-parts-test gating-report leakage-ss leakage-ss-test
+power-parts:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/power_parts.py --signoff $(SIGNOFF_DIR) --netlist $(BUILD)/final.v --csv $(OWNCHECK)/power_parts.csv \
+	  2>&1 | tee $(OWNCHECK)/power_parts.log
+
+gating-report:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/gating_report.py --signoff $(SIGNOFF_DIR) --netlist $(BUILD)/final.v 2>&1 | tee $(OWNCHECK)/gating_report.log
+
+leakage-ss:
+	@mkdir -p $(OWNCHECK)
+	LEAK_DB=$(BUILD)/final.odb LEAK_CORNER=SS $(OPENROAD) scripts/leakage_corner.tcl 2>&1 | tee $(OWNCHECK)/leakage_ss.log
+
+# The first scan flop's row in a copy of the power table loses its total column, and both scripts must stop on it
+power-parts-test:
+	@mkdir -p $(OWNCHECK)/tests
+	python3 tests/cases/corrupt_power_table.py $(SIGNOFF_DIR) $(OWNCHECK)/tests/corrupt_power
+	@for script in power_parts gating_report; do \
+	  if python3 scripts/$$script.py --signoff $(OWNCHECK)/tests/corrupt_power --netlist $(BUILD)/final.v \
+	      > $(OWNCHECK)/tests/corrupt_$$script.log 2>&1; then echo "$$script passed the cut power table"; exit 1; fi; \
+	  if ! grep -q "^FAIL .*instances.tsv line [0-9]* has 5 fields" $(OWNCHECK)/tests/corrupt_$$script.log; then \
+	    echo "$$script failed but did not name the cut line, see $(OWNCHECK)/tests/corrupt_$$script.log"; exit 1; fi; \
+	  echo "$$script failed on the cut power table as it should:"; grep "^FAIL" $(OWNCHECK)/tests/corrupt_$$script.log; \
+	done
+
+# A corner that the kit has no Liberty for
+leakage-ss-test:
+	@mkdir -p $(OWNCHECK)/tests
+	@if LEAK_DB=$(BUILD)/final.odb LEAK_CORNER=FFG $(OPENROAD) scripts/leakage_corner.tcl > $(OWNCHECK)/tests/leakage_ffg.log 2>&1; then \
+	  echo "leakage_corner passed a corner without Liberty"; exit 1; fi
+	@if ! grep -q "^FAIL no FFG Liberty" $(OWNCHECK)/tests/leakage_ffg.log; then \
+	  echo "leakage_corner failed but not on the missing Liberty, see $(OWNCHECK)/tests/leakage_ffg.log"; exit 1; fi
+	@echo "leakage_corner failed on the corner without Liberty as it should:"; grep "^FAIL" $(OWNCHECK)/tests/leakage_ffg.log
+
 # PICTURES
 # The routed block with its clock trunks in red over the cell outlines, and the trunks alone over the macros
 .PHONY: pictures
@@ -315,5 +353,6 @@ own-checks:
 	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test BUILD=$(BUILD) \
 	  THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
+	$(MAKE) power-parts power-parts-test gating-report leakage-ss leakage-ss-test BUILD=$(BUILD) THREADS=$(THREADS)
 
 include handoff.mk
