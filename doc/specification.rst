@@ -240,9 +240,9 @@ Every clock gate is cloned after global placement, so that each copy drives
 one compact cluster of at most 16 of its registers within 20 um. The gates
 become LVT, as the clock buffers are, so that both follow the corners alike.
 The ungated registers of ``clk_core`` get a leaf buffer over clusters of the
-same size, and each SRAM clock pin gets its own leaf buffer just outside the
-macro halo, on the side that its pins face. Gates and leaf buffers are the
-leaf drivers. They start at the smallest size and are upsized until no
+same size. Each SRAM is clocked by a clock gate of its own, which stands just
+outside the macro halo on the side that its pins face and drives only the
+macro's clock pin (see Power). Gates and leaf buffers are the leaf drivers. They start at the smallest size and are upsized until no
 clock pin below them sees more than 62 ps of slew at SS. Scan chains take
 the flops of one leaf driver in a row, so that most shift paths start and
 end on one leaf net. A clone computes the same enable as its original, and

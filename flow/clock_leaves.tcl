@@ -25,12 +25,35 @@ foreach inst [$block getInsts] {
   }
 }
 set clones 0
+set sram_gates 0
 foreach gate $gates {
   # Gates in LVT, as the clock buffers, so that both track each other from SS to FF
   regsub {_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] _ASAP7_75t_L lvt
   $gate swapMaster [$db findMaster $lvt]
   set output [[$gate findITerm GCLK] getNet]
-  set clusters [cluster_split [pin_points [sink_iterms $output]] $leaf_size $leaf_diameter_dbu]
+  set sinks [sink_iterms $output]
+
+  # An SRAM gate drives its macro alone, from beside the clock pin, just outside the halo on the side that
+  # the pins face
+  set macro_pins [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {[llength $macro_pins]} {
+    if {[llength $sinks] != 1} {
+      error "[$gate getName] drives an SRAM and [expr {[llength $sinks] - 1}] other clock pins"
+    }
+    set pin_box [[lindex $macro_pins 0] getBBox]
+    set macro_box [[[lindex $macro_pins 0] getInst] getBBox]
+    set offset [expr {round($sram_gate_offset * $dbu) + [[$gate getMaster] getWidth] / 2}]
+    if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
+      set x [expr {[$macro_box xMin] - $offset}]
+    } else {
+      set x [expr {[$macro_box xMax] + $offset}]
+    }
+    place_driver $gate [list $x [$pin_box yCenter]]
+    incr sram_gates
+    continue
+  }
+
+  set clusters [cluster_split [pin_points $sinks] $leaf_size $leaf_diameter_dbu]
   place_driver $gate [cluster_location [lindex $clusters 0]]
   set index 0
   foreach cluster [lrange $clusters 1 end] {
@@ -53,7 +76,7 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "[llength $gates] clock gates, $clones clones, at most $leaf_size registers within $leaf_diameter um a gate"
+puts "[llength $gates] clock gates, $sram_gates of them for SRAMs, $clones clones, at most $leaf_size registers within $leaf_diameter um a gate"
 
 # UNGATED LEAVES
 set root [[$block findBTerm $leaf_clock] getNet]

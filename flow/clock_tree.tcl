@@ -1,9 +1,9 @@
 # CLK_CORE TREE
 # The root stands beside the port and drives a trunk to the centre of the die. From there one branch runs
 # to each cell band, and a binary tree along the long axis of each band ends in tap_columns tap points. The
-# buffers of a tap point drive branch buffers over compact groups of leaf drivers: the clock gates, the
-# ungated leaf buffers and one buffer beside each SRAM clock pin. Every sink sees the same stages and nearly
-# the same trunk wire.
+# buffers of a tap point drive branch buffers over compact groups of leaf drivers: the clock gates, the SRAM
+# gates among them, and the ungated leaf buffers. Every sink sees the same stages and nearly the same trunk
+# wire.
 
 source flow/clock_clusters.tcl
 
@@ -85,38 +85,17 @@ foreach channel $channels {
 set port [$block findBTerm clk_core]
 set root_net [$port getNet]
 set leaf_inputs {}
-set sram_index 0
 foreach iterm [$root_net getITerms] {
   if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    # SRAM leaf buffer beside the clock pin, just outside the halo on the side that the pins face
-    set pin_box [$iterm getBBox]
-    set macro_box [$inst getBBox]
-    set pin_x [$pin_box xCenter]
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_buffer] clkleaf_sram_[incr sram_index]]
-    set net [odb::dbNet_create $block clknet_sram_$sram_index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    set buffer_width [[$buffer getMaster] getWidth]
-    set offset [expr {round(($sram_leaf_offset) * $dbu) + $buffer_width / 2}]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-      set x [expr {[$macro_box xMin] - $offset}]
-    } else {
-      set x [expr {[$macro_box xMax] + $offset}]
-    }
-    place_driver $buffer [list $x [$pin_box yCenter]]
-    lappend leaf_inputs [input_of $buffer]
-  } elseif {[regexp {^ICG|^BUF} [$master getName]]} {
+  if {[regexp {^ICG|^BUF} [$master getName]]} {
     lappend leaf_inputs $iterm
   } else {
     error "[$inst getName] ([$master getName]) hangs on the clk_core port net without a leaf driver"
   }
 }
-puts "clk_core: [llength $leaf_inputs] leaf drivers, $sram_index of them for SRAMs"
+puts "clk_core: [llength $leaf_inputs] leaf drivers"
 
 # TAPS
 # Leaf drivers go to the nearest tap. The band tree halves the core width level by level, so the taps stand

@@ -18,6 +18,7 @@ module bank_read (
   logic         data_valid;
   logic [2:0]   lane_select;
   logic         point_port;
+  logic         access;
   logic [127:0] read_data;
   logic         address_clk;
   logic         lane_clk;
@@ -53,14 +54,17 @@ module bank_read (
   // A point read takes the bank, except in reset, where only a fill write
   // that was accepted before the reset may still use it.
   assign point_port = read_active && !reset;
+  assign access = point_port || fill_write;
 
   sram_256x128 u_sram (
-    .clk        (clk),
-    .enable     (point_port || fill_write),
-    .write      (!point_port && fill_write),
-    .address    (point_port ? address : fill_address),
-    .write_data (fill_data),
-    .read_data  (read_data)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (access),
+    .enable       (access),
+    .write        (!point_port && fill_write),
+    .address      (point_port ? address : fill_address),
+    .write_data   (fill_data),
+    .read_data    (read_data)
   );
 
   // LANE SELECT

@@ -34,6 +34,7 @@ module directory_walk
   output logic [63:0] dir0_write_data,
   input  logic [63:0] dir0_read_data,
   output logic        dir1_enable,
+  output logic        dir1_clock_enable,
   output logic        dir1_write,
   output logic [7:0]  dir1_address,
   output logic [63:0] dir1_write_data,
@@ -188,6 +189,9 @@ module directory_walk
   assign dir0_write_data = dir_write_data;
 
   assign dir1_enable = !reset && (step || (access && dir_table));
+  // The step decision arrives late from the DIR0 or DIR1 outputs, so the
+  // DIR1 clock runs in every walk cycle and in every command access.
+  assign dir1_clock_enable = walk_active || access;
   assign dir1_write = access && dir_write;
   assign dir1_address = access ? dir_address : entry.next;
   assign dir1_write_data = dir_write_data;

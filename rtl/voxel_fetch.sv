@@ -109,6 +109,7 @@ module voxel_fetch
   logic [63:0] dir0_write_data;
   logic [63:0] dir0_read_data;
   logic        dir1_enable;
+  logic        dir1_clock_enable;
   logic        dir1_write;
   logic [7:0]  dir1_address;
   logic [63:0] dir1_write_data;
@@ -120,56 +121,61 @@ module voxel_fetch
   assign drained = resolve_idle && !queue_valid && gather_empty && fill_idle;
 
   directory_walk u_walk (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .walk_start      (walk_start),
-    .walk_key        (key),
-    .walk_limit      (walk_limit),
-    .walk_done       (walk_done),
-    .walk_found      (walk_found),
-    .walk_slot       (walk_slot),
-    .walk_timeout    (walk_timeout),
-    .dir_request     (dir_request),
-    .dir_write       (dir_write),
-    .dir_table       (dir_table),
-    .dir_address     (dir_address),
-    .dir_write_data  (dir_write_data),
-    .dir_done        (dir_done),
-    .dir_read_data   (dir_read_data),
-    .drained         (drained),
-    .command_hold    (command_hold),
-    .table_clear     (table_clear),
-    .dir0_enable     (dir0_enable),
-    .dir0_write      (dir0_write),
-    .dir0_address    (dir0_address),
-    .dir0_write_data (dir0_write_data),
-    .dir0_read_data  (dir0_read_data),
-    .dir1_enable     (dir1_enable),
-    .dir1_write      (dir1_write),
-    .dir1_address    (dir1_address),
-    .dir1_write_data (dir1_write_data),
-    .dir1_read_data  (dir1_read_data)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .walk_start        (walk_start),
+    .walk_key          (key),
+    .walk_limit        (walk_limit),
+    .walk_done         (walk_done),
+    .walk_found        (walk_found),
+    .walk_slot         (walk_slot),
+    .walk_timeout      (walk_timeout),
+    .dir_request       (dir_request),
+    .dir_write         (dir_write),
+    .dir_table         (dir_table),
+    .dir_address       (dir_address),
+    .dir_write_data    (dir_write_data),
+    .dir_done          (dir_done),
+    .dir_read_data     (dir_read_data),
+    .drained           (drained),
+    .command_hold      (command_hold),
+    .table_clear       (table_clear),
+    .dir0_enable       (dir0_enable),
+    .dir0_write        (dir0_write),
+    .dir0_address      (dir0_address),
+    .dir0_write_data   (dir0_write_data),
+    .dir0_read_data    (dir0_read_data),
+    .dir1_enable       (dir1_enable),
+    .dir1_clock_enable (dir1_clock_enable),
+    .dir1_write        (dir1_write),
+    .dir1_address      (dir1_address),
+    .dir1_write_data   (dir1_write_data),
+    .dir1_read_data    (dir1_read_data)
   );
 
   assign walk_error_event = walk_done && walk_timeout;
 
   sram_256x64 u_dir0 (
-    .clk        (clk),
-    .enable     (dir0_enable),
-    .write      (dir0_write),
-    .address    (dir0_address),
-    .write_data (dir0_write_data),
-    .read_data  (dir0_read_data)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (dir0_enable),
+    .enable       (dir0_enable),
+    .write        (dir0_write),
+    .address      (dir0_address),
+    .write_data   (dir0_write_data),
+    .read_data    (dir0_read_data)
   );
 
   sram_256x64 u_dir1 (
-    .clk        (clk),
-    .enable     (dir1_enable),
-    .write      (dir1_write),
-    .address    (dir1_address),
-    .write_data (dir1_write_data),
-    .read_data  (dir1_read_data)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (dir1_clock_enable),
+    .enable       (dir1_enable),
+    .write        (dir1_write),
+    .address      (dir1_address),
+    .write_data   (dir1_write_data),
+    .read_data    (dir1_read_data)
   );
 
   // POINT QUEUE

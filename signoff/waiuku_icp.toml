@@ -61,3 +61,14 @@ scheme = "qualified"
 from = ["u_fab_to_core.commit_transfer", "u_fab_to_core.directory_transfer", "u_fab_to_core.dir_read_result",
         "u_ctrl.transfer", "u_status.snapshot"]
 reason = "transfer registers hold still from request to acknowledge, and the receiving side loads them only on its synchronized request"
+
+# POWER AT THE WORKLOAD
+# Release 1.1 takes 20% off release 1.0's 90.0 mW, and 10% off its 24.7 mW outside the SRAM macros
+[[goal]]
+figure = "power_mw"
+max = 72.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.2

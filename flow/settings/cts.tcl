@@ -10,8 +10,6 @@ set channel_min_width 8.0
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx16f_ASAP7_75t_L
-set sram_leaf_buffer BUFx2_ASAP7_75t_L
-set sram_leaf_offset 2.5
 
 # CLK_FAB AND CLK_NOC TREES
 # LVT buffers only, as for the flops

@@ -10,6 +10,7 @@ set leaf_clock clk_core
 set leaf_size 16
 set leaf_diameter 20.0
 set leaf_buffer BUFx2_ASAP7_75t_L
+set sram_gate_offset 2.5
 
 # TEST INPUT TREES
 # scan_en reaches every scan flop and clock gate, over 11,000 pins
