@@ -82,56 +82,107 @@ proc next_stage {inst} {
 }
 
 # ORDER BY PLACEMENT
-# Each domain's flops are cut into one compact group a chain, by halving along the longer side of each
-# group in proportion to its chains. A group is walked row by row in alternating directions.
-proc partition {units chains} {
-  if {$chains == 1} {
-    return [list $units]
+# A unit is a flop or a synchronizer pair, and the units on one leaf net form a leaf. Each domain's leaves are
+# cut into one compact group a chain, by halving along the longer side of each group in proportion to its
+# chains. A leaf is divided only where a cut falls inside it, so that a chain crosses from leaf to leaf
+# about once a leaf. In run r15 no shift path within a leaf needed a hold buffer, and one in three between
+# leaves did.
+proc flop_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 0]]
   }
-  set xs [lsort -integer [lmap unit $units {lindex $unit 1}]]
-  set ys [lsort -integer [lmap unit $units {lindex $unit 2}]]
+  return $count
+}
+
+proc make_leaf {units} {
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 1]}]
+    set y [expr {$y + [lindex $unit 2]}]
+  }
+  return [list $units [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+}
+
+proc partition {leaves chains} {
+  if {$chains == 1} {
+    return [list $leaves]
+  }
+  set xs [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  set ys [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $units]
   set low_chains [expr {$chains / 2}]
   set flops 0
-  foreach unit $units {
-    incr flops [llength [lindex $unit 0]]
+  foreach leaf $leaves {
+    incr flops [flop_count [lindex $leaf 0]]
   }
   set target [expr {$flops * $low_chains / $chains}]
+  set low {}
+  set high {}
   set count 0
-  set split 0
-  foreach unit $sorted {
-    if {$count >= $target} break
-    incr count [llength [lindex $unit 0]]
-    incr split
+  foreach leaf [lsort -real -index $axis $leaves] {
+    set size [flop_count [lindex $leaf 0]]
+    if {$count >= $target} {
+      lappend high $leaf
+    } elseif {$count + $size <= $target} {
+      lappend low $leaf
+      incr count $size
+    } else {
+      set inside {}
+      set outside {}
+      foreach unit [lsort -integer -index $axis [lindex $leaf 0]] {
+        if {$count < $target} {
+          lappend inside $unit
+          incr count [llength [lindex $unit 0]]
+        } else {
+          lappend outside $unit
+        }
+      }
+      lappend low [make_leaf $inside]
+      if {[llength $outside]} {
+        lappend high [make_leaf $outside]
+      }
+    }
   }
-  return [concat [partition [lrange $sorted 0 $split-1] $low_chains] \
-    [partition [lrange $sorted $split end] [expr {$chains - $low_chains}]]]
+  return [concat [partition $low $low_chains] [partition $high [expr {$chains - $low_chains}]]]
 }
 
-proc walk_rows {units pitch} {
-  set low [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit 2}]]
-  set keyed {}
-  foreach unit $units {
-    lassign $unit - x y
-    set row [expr {($y - $low) / $pitch}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+proc nearest {items x y} {
+  set best inf
+  set found 0
+  set index 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set found $index
+    }
+    incr index
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return $found
 }
 
-# Within a chain the flops of one clock leaf follow each other, so that most shift paths start and end on one
-# leaf net. Leaves come in the order in which a row walk meets them.
-proc walk_leaves {units pitch} {
-  set leaves [dict create]
-  foreach unit [walk_rows $units $pitch] {
-    dict lappend leaves [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
+# From the lower left corner of the group, the chain goes on to the nearest leaf centre, and inside a leaf to
+# the nearest unit, until the leaf is used up
+proc chain_order {leaves} {
+  set x [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set y [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 2}]]
+  set flops {}
+  while {[llength $leaves]} {
+    set index [nearest $leaves $x $y]
+    set units [lindex $leaves $index 0]
+    set leaves [lreplace $leaves $index $index]
+    while {[llength $units]} {
+      set index [nearest $units $x $y]
+      lassign [lindex $units $index] insts x y
+      set units [lreplace $units $index $index]
+      lappend flops {*}$insts
+    }
   }
-  return [concat {*}[dict values $leaves]]
+  return $flops
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set row_pitch [expr {round($scan_row_height * $dbu)}]
 set chain_index 0
 set handle [open $report_dir/scan_chains.txt w]
 puts $handle [format "%-6s %-9s %6s  %-40s %-40s" chain domain flops first last]
@@ -165,8 +216,24 @@ foreach clock {clk_core clk_fab clk_noc} {
       over the limit of $scan_chain_max. It needs [expr {int(ceil([llength $flops] / double($scan_chain_max)))}] chains."
   }
 
-  foreach group [partition $units $chains] {
-    set chain_flops [concat {*}[lmap unit [walk_leaves $group $row_pitch] {lindex $unit 0}]]
+  # Registers that still share a wider clock net get their leaves from the tree builder, so each of their units stands alone
+  set by_net [dict create]
+  foreach unit $units {
+    dict lappend by_net [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
+  }
+  set leaves {}
+  foreach members [dict values $by_net] {
+    if {[flop_count $members] > $leaf_size} {
+      foreach unit $members {
+        lappend leaves [make_leaf [list $unit]]
+      }
+    } else {
+      lappend leaves [make_leaf $members]
+    }
+  }
+
+  foreach group [partition $leaves $chains] {
+    set chain_flops [chain_order $group]
 
     # STITCH
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]

@@ -3,4 +3,3 @@ set scan_flop_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L
 set scan_enable_port scan_en
 set scan_chain_max 360
 set synchronizer_pattern *u_sync*
-set scan_row_height 5.4
