@@ -243,9 +243,10 @@ The ungated registers of ``clk_core`` get a leaf buffer over clusters of the
 same size. Each SRAM is clocked by a clock gate of its own, which stands just
 outside the macro halo on the side that its pins face and drives only the
 macro's clock pin (see Power). Gates and leaf buffers are the leaf drivers. They start at the smallest size and are upsized until no
-clock pin below them sees more than 62 ps of slew at SS. Scan chains take
-the flops of one leaf driver in a row, so that most shift paths start and
-end on one leaf net. A clone computes the same enable as its original, and
+clock pin below them sees more than 62 ps of slew at SS. Scan chains keep
+each leaf driver's flops together and go on to the nearest leaf, so that
+most shift paths start and end on one leaf net. A leaf is divided only
+where the cut between two chains of a domain falls inside it. A clone computes the same enable as its original, and
 the sign-off equivalence check compares each register's clock.
 
 Trunk and taps
@@ -277,9 +278,11 @@ point sees about 291 um of trunk wire and the same five buffers (BUFx16f,
 LVT) above it.
 
 Each leaf driver belongs to its nearest tap point. A branch buffer
-(BUFx16f) drives at most six leaf drivers within 30 um, and a tap buffer at
-most eight branch buffers, so that a busy tap point holds several tap
-buffers side by side. A single tap buffer with 18 branch buffers made its
+(BUFx12f) drives at most six leaf drivers within 30 um, and a tap buffer
+(BUFx12f) at most eight branch buffers, so that a busy tap point holds
+several tap buffers side by side. Both loads stay under 40 fF, where a
+BUFx12f is within 1 ps of a BUFx16f, with the same input capacitance and
+27% less internal power. Release 1.0 used BUFx16f at both levels. A single tap buffer with 18 branch buffers made its
 region 23 ps late (run t1). The leaf drivers in the macro-row channels go
 to the nearer band, so a channel can be split between the north and the
 south tree, which share only the root and the centre.
@@ -359,6 +362,64 @@ tools on that part and is not in this budget.
 
 ``clk_fab`` and ``clk_noc`` keep the tree builder's tree, built on their port
 nets only, so their cloned gates also stand at the leaf level.
+
+Power
+-----
+
+Power is estimated by the sign-off at TT, on the final netlist with
+extracted wires, with the activity of the sustained workload (one point
+every seven cycles at N = 4). Each SRAM counts twice there: its fixed share
+of the specification (4 mW a 256x128 macro and 2.5 mW a 256x64 macro, as for
+the IR-drop limit), and the internal power that its Liberty gives, all of it
+at the clock pin, 1.345 pJ an edge. A macro clocked on every edge costs
+2.69 mW at 1 GHz whether it is accessed or not, which was 26.9 mW of release
+1.0's 90.0 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro is clocked by its own gate, which is its leaf driver and stands
+beside its clock pin. The gate opens in the cycles that may access the
+macro.
+
+========== ============================================= =====================
+Macro      Gate enable                                   Against ``ce_in``
+========== ============================================= =====================
+bank k     point read of the bank, or fill write to it   equal
+DIR0       walk start, or a command access to DIR0       equal
+DIR1       every cycle of a walk, every command access   superset
+========== ============================================= =====================
+
+DIR1's chip enable is the chain step, which is decided from the macro
+outputs late in the cycle, so its gate takes the registered walk state
+instead. A walk's last cycle and a command access to DIR0 then clock DIR1
+with ``ce_in`` low.
+
+Every reader takes the read data in the cycle after the access: the
+lane-select register of a bank (``data_valid``), the walk's key compare and
+next-pointer select, and the command read return. With the clock stopped
+the outputs hold the last word read. The kit's model makes them unknown
+only on a clocked cycle with ``ce_in`` low, and no reader takes them in such
+a cycle, as before.
+
+The enable must set up at the gate's clock pin, which sees the edge about
+one gate delay before the macro's pin. The enables are registered or come
+through a few gates from registers (``read_active``, the fill beat register,
+``walk_start``, the command state), so this costs the enable paths about
+20 ps at SS against the old ``ce_in`` paths. Hold to the macro's pins is
+repaired at FF with the gate in place.
+
+The Liberty charges the clock pin's energy on every edge, selected or not.
+A real macro's unselected cycle costs less than an access, so the saving
+that the estimate shows for the gates is an upper bound. The fixed share of
+each macro stays as the specification gives it.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Registers that load only now and then stand behind clock gates in the RTL,
+each gate cloned per leaf cluster. The NoC stages are not gated, because
+the link carries no valid bit, and they keep exactly two stages each way.
 
 Budgets
 -------

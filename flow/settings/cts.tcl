@@ -7,9 +7,11 @@ set tap_fanout 8
 set branch_fanout 6
 set branch_diameter 30.0
 set channel_min_width 8.0
+# Tap and branch buffers drive under 40 fF, where BUFx12f is within 1 ps of BUFx16f with the same input
+# capacitance and 27% less internal power. The 218 branch buffers took 2.9 mW at the workload (run r15).
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set tap_buffer BUFx16f_ASAP7_75t_L
-set branch_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
 
 # CLK_FAB AND CLK_NOC TREES
 # LVT buffers only, as for the flops
@@ -60,6 +62,7 @@ set clock_upsize {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
