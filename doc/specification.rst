@@ -94,6 +94,27 @@ completes the product. After the last point of a pass the result output
 sends 30 beats, and the MAC stage stalls until the totals are cleared, which
 costs about 30 cycles a pass.
 
+The totals are held in place, so entry i holds the total of product i. A
+one-hot register points at the N entries that the next group adds into and
+moves on by N with every group or clear. It selects the N totals for the
+adders, and the result is read through the same select. Each block of N
+entries has its own clock gate, which is enabled only in the cycle where the
+block is written or cleared, so 256 of the 1,792 total flops are clocked in a
+cycle at N = 4. When N does not divide 28 a group can start at any entry, and
+each entry has a gate of its own. Up to release 1.0 the totals formed a ring
+that turned by N with every group. At the workload that clocked all 1,792
+flops nearly every cycle, and the sign-off power of run r15 gave them 3.3 mW
+of the 7.2 mW of all 11,128 flops. The select takes the flops' inverted
+output directly, so the totals need no inverters.
+
+The select lengthens the add, and two changes keep it within the cycle. The
+select register is held in a copy for each half of each column (56 flops at
+N = 4), since a single copy reached 256 inputs spread over all four columns.
+A sum that saturates is stored as the adder gives it, with a flag beside the
+entry, and is clamped where it is read, so the clamp's 64-bit select is off
+the end of the add. The clamp of each column is registered one group ahead
+from the next N entries, which the current group never writes.
+
 Clocks and resets
 -----------------
 

@@ -50,8 +50,8 @@ module mac_accumulator
   // SEQUENCER
   // Every group of N products moves position on by N, whether or not all
   // columns are used. At a pass end, empty groups follow until position is
-  // back at 0, so the totals stand in order for the result. After a reset
-  // the ring turns with zeros fed in until every total has been cleared.
+  // back at 0, so the result is read from total 0 on. After a reset the
+  // totals are cleared N at a time, following position.
   sequencer_state_t   state;
   logic [4:0]         position;        // total taken by column 0
   logic               current_valid;
@@ -73,9 +73,9 @@ module mac_accumulator
   logic [4:0] position_after;
   logic       group_end;
   logic       group_valid;
-  logic       clear_turn;       // ring turns by N with zeros fed in
+  logic       clear_turn;       // N totals from position on are cleared
   logic       clear_end;
-  logic [2:0] output_slot;      // ring entry of the next result beat
+  logic [2:0] output_slot;      // column of the next result beat
   logic       output_turn;
 
   always_comb begin
@@ -337,14 +337,88 @@ module mac_accumulator
   end
 
   // TOTALS
-  // The totals form a ring that turns by N with every group, so column c
-  // always adds into position c. The result is read from the first N
-  // entries, and the ring turns with zeros fed in once they have been sent,
-  // which also clears it.
+  // Entry i holds the total of product i. Each turn adds the N columns into
+  // the N entries from the totals' position on and moves that position by
+  // N, so it follows the sequencer's position two stages later. The result
+  // is read through the same select, and the entries are cleared by a turn
+  // with zeros once they have been sent.
+  localparam int BLOCK = (PRODUCTS % COLUMNS == 0) ? COLUMNS : 1;
+  localparam int BLOCKS = PRODUCTS / BLOCK;
+  localparam int STEP = COLUMNS / BLOCK;
+
+  logic               total_turn;
+  logic [BLOCKS-1:0]  total_at [COLUMNS][2];  // one-hot block of column 0's total, in copies
   logic signed [63:0] total [PRODUCTS];
+  logic               total_over [PRODUCTS];
+  logic signed [63:0] total_raw [COLUMNS];
+  logic signed [63:0] total_in [COLUMNS];
+  logic               next_over [COLUMNS];
+  logic               next_sign [COLUMNS];
+  logic               column_max [COLUMNS];
+  logic               column_min [COLUMNS];
   logic signed [63:0] total_sum [COLUMNS];
+  logic               sum_over [COLUMNS];
   logic               column_saturated [COLUMNS];
-  logic               total_clk;
+  logic               block_write [BLOCKS];
+  logic signed [63:0] total_next [PRODUCTS];
+  logic               over_next [PRODUCTS];
+
+  assign total_turn = (product_valid & product_rotate) | clear_turn;
+
+  // The select is held in a copy for each half of each column. One copy
+  // reached 256 select inputs spread over all columns, and its buffer tree
+  // was the worst path after placement.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (reset) begin
+          total_at[c][h] <= BLOCKS'(1);
+        end else if (total_turn) begin
+          total_at[c][h] <= {total_at[c][h][BLOCKS-STEP-1:0], total_at[c][h][BLOCKS-1:BLOCKS-STEP]};
+        end
+      end
+    end
+  end
+
+  // Column select
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      total_raw[c] = '0;
+      next_over[c] = 1'b0;
+      next_sign[c] = 1'b0;
+      for (int k = 0; k < BLOCKS; k++) begin
+        for (int b = 0; b < 64; b++) begin
+          total_raw[c][b] = total_raw[c][b] | (total[(k*BLOCK+c)%PRODUCTS][b] & total_at[c][b/32][k]);
+        end
+        next_over[c] = next_over[c] | (total_over[(k*BLOCK+COLUMNS+c)%PRODUCTS] & total_at[c][1][k]);
+        next_sign[c] = next_sign[c] | (total[(k*BLOCK+COLUMNS+c)%PRODUCTS][63] & total_at[c][1][k]);
+      end
+    end
+  end
+
+  // A saturated sum is stored as the adder gave it, with its over flag, and
+  // is clamped where it is read. This keeps the clamp's 64-bit select off
+  // the end of the add. The clamp registers are loaded a turn ahead from the
+  // next N entries, which the current turn never writes. An over sum with
+  // bit 63 set has passed the top.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (reset) begin
+        column_max[c] <= 1'b0;
+        column_min[c] <= 1'b0;
+      end else if (total_turn) begin
+        column_max[c] <= next_over[c] & next_sign[c];
+        column_min[c] <= next_over[c] & !next_sign[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      total_in[c][63] = (total_raw[c][63] | column_min[c]) & !column_max[c];
+      total_in[c][62:0] = (total_raw[c][62:0] | {63{column_max[c]}}) & {63{!column_min[c]}};
+    end
+  end
 
   // The product's final adder is folded into the total. The bias 2^48 of
   // the carry-save pair is taken off by the ones above bit 47.
@@ -355,7 +429,7 @@ module mac_accumulator
       logic [64:0] addend_b;
       logic [64:0] addend_c;
       logic [64:0] wide;
-      addend_a = 65'(total[c]);
+      addend_a = 65'(total_in[c]);
       addend_b = 65'(product_sum[c]);
       addend_c = {{(65 - PRODUCT_BITS){1'b1}}, product_carry[c]};
       wide = (addend_a ^ addend_b ^ addend_c)
@@ -363,38 +437,60 @@ module mac_accumulator
       column_saturated[c] = wide[64] != wide[63];
       if (clear_turn) begin
         total_sum[c] = '0;
-      end else if (!column_saturated[c]) begin
-        total_sum[c] = wide[63:0];
-      end else if (wide[64]) begin
-        total_sum[c] = {1'b1, 63'd0};
+        sum_over[c] = 1'b0;
       end else begin
-        total_sum[c] = {1'b0, {63{1'b1}}};
+        total_sum[c] = wide[63:0];
+        sum_over[c] = column_saturated[c];
       end
       saturated = saturated | (product_valid & product_rotate & column_saturated[c]);
     end
   end
 
-  clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      ((product_valid & product_rotate) | clear_turn | reset),
-    .test_enable (scan_en),
-    .gated_clk   (total_clk)
-  );
-
-  // The ring flops have an inverting output, so the totals are stored
-  // inverted in every other block of N entries. Each move then takes the
-  // flop output as it is and needs no inverter. Entries 0 to N-1 hold true
-  // values.
-  always_ff @(posedge total_clk) begin
-    for (int i = 0; i < PRODUCTS - COLUMNS; i++) begin
-      total[i] <= ~total[i+COLUMNS];
-    end
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (((PRODUCTS - COLUMNS + c) / COLUMNS) % 2 == 1) begin
-        total[PRODUCTS-COLUMNS+c] <= ~total_sum[c];
-      end else begin
-        total[PRODUCTS-COLUMNS+c] <= total_sum[c];
+  // Write select
+  always_comb begin
+    for (int j = 0; j < BLOCKS; j++) begin
+      block_write[j] = 1'b0;
+      for (int r = 0; r < BLOCK; r++) begin
+        total_next[j*BLOCK+r] = total_sum[(STEP-1)*BLOCK+r];
+        over_next[j*BLOCK+r] = sum_over[(STEP-1)*BLOCK+r];
       end
+      for (int d = 0; d < STEP; d++) begin
+        if (total_at[0][0][(j-d+BLOCKS)%BLOCKS]) begin
+          block_write[j] = total_turn;
+          for (int r = 0; r < BLOCK; r++) begin
+            total_next[j*BLOCK+r] = total_sum[d*BLOCK+r];
+            over_next[j*BLOCK+r] = sum_over[d*BLOCK+r];
+          end
+        end
+      end
+    end
+  end
+
+  // Each block of N entries has its own clock gate, open only in the turn
+  // that writes it. When N does not divide 28 a turn can start at any
+  // entry, so every entry gets a gate of its own.
+  for (genvar j = 0; j < BLOCKS; j++) begin : g_block
+    logic               block_clk;
+    logic signed [63:0] block_total [BLOCK];
+    logic               block_over [BLOCK];
+
+    clock_gate u_total_gate (
+      .clk         (clk),
+      .enable      (block_write[j] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      for (int r = 0; r < BLOCK; r++) begin
+        block_total[r] <= total_next[j*BLOCK+r];
+        block_over[r] <= over_next[j*BLOCK+r];
+      end
+    end
+
+    for (genvar r = 0; r < BLOCK; r++) begin : g_entry
+      assign total[j*BLOCK+r] = block_total[r];
+      assign total_over[j*BLOCK+r] = block_over[r];
     end
   end
 
@@ -406,6 +502,6 @@ module mac_accumulator
     end
   end
 
-  assign total_first = total[5'(output_slot)];
+  assign total_first = total_in[output_slot];
 
 endmodule
