@@ -317,3 +317,84 @@ what stays open. Run r15 is the release run (runs table).
      - bench ``+test=directory`` (its directed section failed on the old
        RTL); sign-off ``size`` and ``mutants``; the pending list's
        ``mutant_survivors`` row
+
+Release 1.1 changes
+-------------------
+
+Release 1.1 lowers the power at the workload. Its changes to the
+architecture (SRAM clock gates, totals held in place, BUFx12f tap and
+branch buffers, the scan order and the shift-mode clock estimate) were
+worked through the same way before they were built. Each row is a case that
+failed on the first form of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - DIR1's chip enable is the chain step, decided from the DIR0 or DIR1
+       outputs late in the cycle. As a gate enable it must set up at the
+       gate's clock pin, one gate delay before the macro's, on the block's
+       one-cycle dependent walk.
+     - DIR1's gate takes the registered walk state and the command access,
+       a superset of its chip enable.
+     - bench ``+test=directory``; sign-off ``slack``
+   * - P2
+     - medium
+     - With its clock stopped a macro holds its outputs, where the ungated
+       macro made them unknown. A reader that took data later than the
+       cycle after the access would now see an old word without error.
+     - None needed: every reader takes the data in the cycle after the
+       access (specification, Power).
+     - bench, sign-off ``gatesim`` on both netlists
+   * - P3
+     - medium
+     - The SRAM gate drives one clock pin, where other gates drive up to
+       16, so its arrival sits at the early end of the leaf spread
+       (finding C4).
+     - The gate stands beside the macro, and skew is measured over every
+       register and SRAM pin.
+     - figures script on the final database; sign-off ``clocks``
+   * - P4
+     - high
+     - The totals' select adds a 7-to-1 choice ahead of the 64-bit add,
+       and one select register reached 256 select inputs. After placement
+       setup was -45.8 ps with 884 failing endpoints.
+     - A copy of the select for each half of each column, and the
+       saturation clamp moved from the end of the add to the read, loaded a
+       group ahead. Placement then gave -9.6 ps with 3 failing endpoints.
+     - placement of the accumulator change; sign-off ``slack``
+   * - P5
+     - medium
+     - The shift-mode hold session estimated clock wire at the platform's
+       resistance while the tree stage used M5, so clk_noc read 130 to 180
+       ps late at FF and 1,481 hold buffers went in (run r15).
+     - The session sets the M5 clock estimate as the tree stage does.
+     - hold class reports of the tree and shift stages; sign-off ``slack``
+   * - P6
+     - low
+     - The scan order within leaves was never measured (finding C12), and
+       325 leaves were split across chains.
+     - Each leaf stays in one chain unless a chain cut falls inside it,
+       and chains go on to the nearest leaf. Measured on release 1.0's
+       inputs: leaf-to-leaf hops 1,459 to 1,105.
+     - scan shift through every chain; floorplan check
+
+The open clock findings stand as follows after these changes.
+
+- C4 stays open. The SRAM gates add ten leaf drivers with one load each,
+  and nothing equalizes leaf loads. The leaf-driver spread is measured in
+  the tree stage's level table of each run.
+- C6 is touched by the BUFx12f tap buffers and stays open, within its
+  share: the tap inputs spread 5.2 ps at the tree stage of run r17 (6.2 ps
+  in run r15), against 7 ps.
+- C7 stays open. Branch groups keep their 30 um limit and the channel split
+  is unchanged.
+- C8 is closed for the SRAM gates, whose enable timing the specification
+  budgets (Power), and stays open for the cloned register gates.
