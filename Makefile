@@ -291,6 +291,30 @@ check-crossings-test:
 	fi
 	@echo "check_crossings failed on the planted obstruction as it should:"; grep "^FAIL" $(OWNCHECK)/tests/crossing_shape.log
 
+# ACCUMULATOR SATURATION
+# A unit bench of the accumulator that drives totals past both limits and back, which the top-level bench
+# cannot reach in its time. It takes about three minutes, so it runs outside CI.
+ACCUMULATOR_BUILD := build/accumulator
+.PHONY: accumulator-test accumulator-test-mutant
+accumulator-test:
+	tests/accumulator_bench.sh rtl/mac_accumulator.sv $(ACCUMULATOR_BUILD)/rtl
+
+# Copies whose column_min, then column_max, never loads; the bench must name the first falling, then rising, total
+accumulator-test-mutant:
+	@mkdir -p $(ACCUMULATOR_BUILD)
+	@for case in "column_min|total 4 (J0\*J4): .* expected -9223372036854775808 " \
+	             "column_max|total 0 (J0\*J0): .* expected 9223372036854775807 "; do \
+	  IFS='|' read -r register expected <<< "$$case"; \
+	  python3 tests/cases/mutate_column_min.py rtl/mac_accumulator.sv $(ACCUMULATOR_BUILD)/mac_accumulator_$$register.sv $$register; \
+	  if tests/accumulator_bench.sh $(ACCUMULATOR_BUILD)/mac_accumulator_$$register.sv $(ACCUMULATOR_BUILD)/$$register \
+	      > $(ACCUMULATOR_BUILD)/$$register.log 2>&1; then \
+	    echo "the accumulator bench passed the copy whose $$register never loads"; exit 1; fi; \
+	  if ! grep -q "^FAIL pass 0 $$expected" $(ACCUMULATOR_BUILD)/$$register.log; then \
+	    echo "the accumulator bench failed on $$register but not on the expected total, see $(ACCUMULATOR_BUILD)/$$register.log"; exit 1; fi; \
+	  echo "the accumulator bench failed on the copy whose $$register never loads, as it should:"; \
+	  grep "^FAIL pass 0 $$expected" $(ACCUMULATOR_BUILD)/$$register.log; \
+	done
+
 # POWER RECORD
 # Power by part and clock gating from a sign-off run's power table and activity, and leakage at SS
 SIGNOFF_DIR ?= build/signoff
