@@ -37,7 +37,7 @@ route_inputs := flow/route.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTI
   $(SETTINGS)/route.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/cts.odb
 trunk_inputs := flow/trunk_route.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl $(BUILD)/groute.odb
 droute_inputs := flow/droute.tcl $(SETTINGS)/common.tcl $(SETTINGS)/route.tcl $(BUILD)/trunk.odb
-eco_inputs := flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_report.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+eco_inputs := flow/eco_repair.tcl flow/eco_route.tcl flow/net_wires.tcl flow/extract.tcl flow/hold_report.tcl flow/timing.tcl $(COMMON) $(SETTINGS)/scan.tcl \
   $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(SETTINGS)/eco.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/route.odb
 finish_inputs := flow/finish.tcl $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/route_eco.odb
 gds_inputs := $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/final.def
@@ -291,6 +291,14 @@ check-crossings-test:
 	fi
 	@echo "check_crossings failed on the planted obstruction as it should:"; grep "^FAIL" $(OWNCHECK)/tests/crossing_shape.log
 
+# The ECO route's guard on nets without wire and its guides by hand, on five nets of the routed database that
+# lose their wires and guides in memory
+.PHONY: eco-wires-test
+eco-wires-test:
+	@mkdir -p $(OWNCHECK)/tests
+	env DATABASE=$(BUILD)/route_eco.odb $(OPENROAD) tests/eco_wires_test.tcl 2>&1 | tee $(OWNCHECK)/tests/eco_wires.log
+	@grep -q "^PASS eco wires test" $(OWNCHECK)/tests/eco_wires.log
+
 # ACCUMULATOR SATURATION
 # A unit bench of the accumulator that drives totals past both limits and back, which the top-level bench
 # cannot reach in its time. It takes about three minutes, so it runs outside CI.
@@ -374,7 +382,7 @@ signoff:
 
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-test check-rules check-rules-test check-figures check-figures-test \
-	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test BUILD=$(BUILD) \
+	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test eco-wires-test BUILD=$(BUILD) \
 	  THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
 	$(MAKE) power-parts power-parts-test gating-report leakage-ss leakage-ss-test BUILD=$(BUILD) THREADS=$(THREADS)

@@ -3,6 +3,7 @@ source flow/settings/scan.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/net_wires.tcl
 set_thread_count $::env(THREADS)
 
 # CORNERS
@@ -119,6 +120,15 @@ foreach net [dict values $touched] {
 }
 puts "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion
+
+# NETS WITHOUT GUIDES
+# In r18 the incremental global route gave five new nets of the shift repair no guides, and the detailed router
+# left them without wire. Each touched net that still has none gets guides over the box of its pins here.
+set hand_guided 0
+foreach net [nets_without_guides [dict values $touched]] {
+  puts "no guides from the incremental global route, guides over its pins: [guide_net $net $eco_guide_top_level]"
+  incr hand_guided
+}
 
 # TRUNKS
 # The trunks were routed alone in the trunk stage. The detailed router rips up no wire of a net without guides,
@@ -256,9 +266,10 @@ if {$incremental_markers != 0} {
   detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
   set method "full from the guides after the incremental route ([expr {$incremental_markers < 0 ? "$method" : "$incremental_markers markers"}])"
 }
+require_net_wires "ECO route" [dict values $touched]
 set handle [open $report_dir/eco_route.txt w]
-puts $handle [format "cells new or resized %d, nets routed again %d, detailed routing %s, markers %d" \
-  [dict size $changed_cells] [dict size $touched] $method [drc_count $drc_file]]
+puts $handle [format "cells new or resized %d, nets routed again %d (%d on guides over their pins), detailed routing %s, markers %d" \
+  [dict size $changed_cells] [dict size $touched] $hand_guided $method [drc_count $drc_file]]
 close $handle
 puts [exec cat $report_dir/eco_route.txt]
 check_placement -verbose

@@ -9,3 +9,7 @@ set eco_cap_margin 5
 # INCREMENTAL ROUTING
 # A pin that loses its access point takes the nets of every cell within this many um with it
 set eco_access_reach 1.0
+
+# GUIDES BY HAND
+# A touched net that the incremental global route leaves without guides gets them on M1 up to this level
+set eco_guide_top_level 3
