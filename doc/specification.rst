@@ -245,14 +245,17 @@ Manufacturability rules
 Clocking
 --------
 
-``clk_core`` reaches 9,447 register clock pins and the ten SRAM clock pins
-(run r11). Synthesis gives 82 clock gates on ``clk_core`` and 22 on
-``clk_fab``, and one gate alone drives the 1,792 registers of the totals,
-spread along the bank row. With the tree builder's own tree that gate's
-branch set the latest arrival, and the gated branches came 50 to 100 ps
-after the ungated ones (runs r05 to r07). The tree is therefore built from
-the floorplan, so that every sink sees the same stages and nearly the same
-trunk wire.
+In release 1.0 (run r11) ``clk_core`` reached 9,447 register clock pins
+and the ten SRAM clock pins. Synthesis gave 82 clock gates on ``clk_core``
+and 22 on ``clk_fab``, and one gate alone drove the 1,792 registers of the
+totals, spread along the bank row. With the tree builder's own tree that
+gate's branch set the latest arrival, and the gated branches came 50 to 100
+ps after the ungated ones (runs r05 to r07). The tree is therefore built
+from the floorplan, so that every sink sees the same stages and nearly the
+same trunk wire. Release 1.1 holds the totals in seven blocks, each behind
+a gate of its own (see Accumulator), and gives each SRAM a gate (see
+Power): the tree stage of run r19 counts 120 gates over all clocks, 10
+of them for the SRAMs, and makes 897 clones.
 
 Leaf level
 ~~~~~~~~~~
@@ -539,6 +542,13 @@ total                     65,949  11,127
 
 The residual and Jacobian (11,686 against 4,000) and the interpolator (8,855
 against 5,000) exceed the per-unit split of the estimate (run r01) the most.
+
+The table is run r07's synthesis. Release 1.1 changes three units: the
+synthesis of run r19 gives 67,835 cells, with 18,230 in the accumulator
+(totals held in place, with their select copies and saturation flags),
+286 in each bank read and 703 in the directory walk (SRAM gate enables).
+Other units have moved since run r07 too; ``reports/synth_units.txt`` of
+each run gives them all.
 
 From synthesis on, the flow adds 19,476 cells. Run r07 measured the steps
 below in its databases. Tap cells (6,890) and the macros are not counted.
