@@ -347,7 +347,10 @@ module mac_accumulator
   localparam int STEP = COLUMNS / BLOCK;
 
   logic               total_turn;
-  logic [BLOCKS-1:0]  total_at [COLUMNS][2];  // one-hot block of column 0's total, in copies
+  // One-hot block of column 0's total, in a copy for each half of each
+  // column: bits 31 to 0 (low) and 63 to 32 with the saturation flag (high)
+  logic [BLOCKS-1:0]  total_at_low [COLUMNS];
+  logic [BLOCKS-1:0]  total_at_high [COLUMNS];
   logic signed [63:0] total [PRODUCTS];
   logic               total_over [PRODUCTS];
   logic signed [63:0] total_raw [COLUMNS];
@@ -370,12 +373,12 @@ module mac_accumulator
   // was the worst path after placement.
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      for (int h = 0; h < 2; h++) begin
-        if (reset) begin
-          total_at[c][h] <= BLOCKS'(1);
-        end else if (total_turn) begin
-          total_at[c][h] <= {total_at[c][h][BLOCKS-STEP-1:0], total_at[c][h][BLOCKS-1:BLOCKS-STEP]};
-        end
+      if (reset) begin
+        total_at_low[c] <= BLOCKS'(1);
+        total_at_high[c] <= BLOCKS'(1);
+      end else if (total_turn) begin
+        total_at_low[c] <= {total_at_low[c][BLOCKS-STEP-1:0], total_at_low[c][BLOCKS-1:BLOCKS-STEP]};
+        total_at_high[c] <= {total_at_high[c][BLOCKS-STEP-1:0], total_at_high[c][BLOCKS-1:BLOCKS-STEP]};
       end
     end
   end
@@ -388,10 +391,10 @@ module mac_accumulator
       next_sign[c] = 1'b0;
       for (int k = 0; k < BLOCKS; k++) begin
         for (int b = 0; b < 64; b++) begin
-          total_raw[c][b] = total_raw[c][b] | (total[(k*BLOCK+c)%PRODUCTS][b] & total_at[c][b/32][k]);
+          total_raw[c][b] = total_raw[c][b] | (total[(k*BLOCK+c)%PRODUCTS][b] & (b < 32 ? total_at_low[c][k] : total_at_high[c][k]));
         end
-        next_over[c] = next_over[c] | (total_over[(k*BLOCK+COLUMNS+c)%PRODUCTS] & total_at[c][1][k]);
-        next_sign[c] = next_sign[c] | (total[(k*BLOCK+COLUMNS+c)%PRODUCTS][63] & total_at[c][1][k]);
+        next_over[c] = next_over[c] | (total_over[(k*BLOCK+COLUMNS+c)%PRODUCTS] & total_at_high[c][k]);
+        next_sign[c] = next_sign[c] | (total[(k*BLOCK+COLUMNS+c)%PRODUCTS][63] & total_at_high[c][k]);
       end
     end
   end
@@ -455,7 +458,7 @@ module mac_accumulator
         over_next[j*BLOCK+r] = sum_over[(STEP-1)*BLOCK+r];
       end
       for (int d = 0; d < STEP; d++) begin
-        if (total_at[0][0][(j-d+BLOCKS)%BLOCKS]) begin
+        if (total_at_low[0][(j-d+BLOCKS)%BLOCKS]) begin
           block_write[j] = total_turn;
           for (int r = 0; r < BLOCK; r++) begin
             total_next[j*BLOCK+r] = total_sum[d*BLOCK+r];
@@ -472,7 +475,7 @@ module mac_accumulator
   for (genvar j = 0; j < BLOCKS; j++) begin : g_block
     logic               block_clk;
     logic signed [63:0] block_total [BLOCK];
-    logic               block_over [BLOCK];
+    logic [BLOCK-1:0]   block_over;
 
     clock_gate u_total_gate (
       .clk         (clk),
