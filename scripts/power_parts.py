@@ -232,8 +232,13 @@ def read_power_table(path):
             except ValueError:
                 fail(f"{path} line {number} has a field that is no number: {fields[2:]}")
             values = (internal, switching, leakage, total)
-            if not all(math.isfinite(value) and value >= 0 for value in values):
-                fail(f"{path} line {number} has a negative or non-finite power: {fields[2:]}")
+            # Internal power may be slightly negative: the Liberty's internal energy tables of some cells go
+            # below zero at small slews and loads (run r19: two AND2x2 cells at -1.2e-13 W). Switching power,
+            # leakage and the total may not.
+            if not all(math.isfinite(value) for value in values):
+                fail(f"{path} line {number} has a non-finite power: {fields[2:]}")
+            if min(switching, leakage, total) < 0:
+                fail(f"{path} line {number} has a negative switching, leakage or total power: {fields[2:]}")
             if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
                 fail(f"{path} line {number}: total {total} is not the sum of its parts")
             if not fields[0] or not fields[1]:
