@@ -55,6 +55,13 @@ the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
 8.6 to 14.6 ps later at SS in run r15, because it includes the ``BUFx2_ASAP7_75t_R``
 driver of the SDC and leaves the SRAMs out.
+The README's insertion (246.9 to 299.2 ps at SS for run r15), which
+judges the specification's 350 ps limit, is the project's figures script:
+each sink's late arrival, with that driver at the port and the
+constraints' 5% late derate. Balance the chip-level tree to the figures
+here, which match the Liberty views. Release 1.1 candidate run r19 gives
+230.4/270.2/294.2 ps at SS here (min/mean/max) and 244.3 to 308.2 ps in the
+figures script; the table stays release 1.0's until 1.1 is signed off.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source

@@ -26,6 +26,11 @@ r11    sign-off       bf4e345   76,527       +41.2      0          +4.3    0    
 r12    ECO (ended)    b4acc5b   n/a          n/a        n/a        n/a     0         0         47,703    n/a
 r14    sign-off       00dba8b   76,521       +38.9      0          +4.4    0         0         47,703    4,160
 r15    release        f2fa1ea   76,521       +38.9      0          +4.4    0         0         47,703    4,160
+r16    global route   81f94ff   76,741       +14.2      0          +6.5    0         n/a       47,703    4,218
+r17    global route   936fc0d   75,140       +3.9       0          +6.1    0         n/a       47,703    2,624
+r18    hand-off       d822c6f   78,602       +10.2 grt  0          +4.5    0         n/a       47,703    n/a
+r19    sign-off       6b815b9   78,639       +43.9      0          +2.0    0         0         47,703    2,576
+r20    sign-off       f2fa1ea   76,521       +38.9      0          +4.4    0         0         47,703    4,160
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -35,10 +40,15 @@ the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, `
 ``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``,
 ``r06_first_route_signoff.rst``, ``r07_routed_block.rst``, ``r08_designed_clock_tree.rst``,
 ``r09_routed_block.rst``, ``r10_scan_enable_tree.rst``, ``r11_routed_block.rst``, ``r14_trunk_stage.rst`` (r12
-and r14), ``r15_release.rst``. Hold buffers count every
+and r14), ``r15_release.rst``, ``r19_release_candidate.rst`` (r16 to r21) and ``power_1_1.rst`` (release 1.0
+against the 1.1 candidate). Hold buffers count every
 buffer that hold repair left in the database. Run r10's figures come from a sign-off started by hand on its
 build after the hand-off had stopped ``make``, and r11 is the first clean-checkout ``make signoff``. The
 layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r15. Run r12
 ended in its ECO stage when the machine was replaced; its DRC column is the detailed route's.
 ``signoff.csv`` holds the main figures of run r11's sign-off, as written by ``signoff run --record`` on
 r11's build, and the sign-off's ``record`` check compares later runs with it.
+Runs r16 and r17 stopped at global route by design, to judge the power changes there; their hold buffers are
+those after the shift-mode stage. Run r18's figures are its global route's ("grt"); it stopped in the hand-off.
+Run r19 failed the sign-off's RTL comparison only, and r20 rebuilt release 1.0 from its commit with r15's
+figures. Run r21, the build of commit cec3541, had not finished when these rows were written.

@@ -18,16 +18,61 @@ the clock trunks are drawn in red over the cell outlines. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: signed off, release 1.0 (commit f2fa1ea).** Run r15, `make
-signoff` on 8 threads from a clean checkout of f2fa1ea with an empty build
-folder, gave SIGNOFF PASS (28 checks passed, six not applicable), and every
-own check passed on its final database, the rules check included.
-`signoff run signoff/waiuku_icp.toml --release` on r15's build, from a
-clean clone of the same commit beside the locked limits, then gave
-SIGNOFF PASS with 29 checks passed, the lock among them, and the report
-marks it a release (`runs/r15_release.rst`). The figures below are r15's. `signoff/pending` keeps one own row: the
-argument that three surviving mutants are equivalent to the design. The
-hand-off was built from run r15.
+**Status: release 1.0 (commit f2fa1ea) is signed off; release 1.1 is not
+yet.** Run r15, `make signoff` on 8 threads from a clean checkout of
+f2fa1ea with an empty build folder, gave SIGNOFF PASS (28 checks passed, six
+not applicable), and every own check passed on its final database, the
+rules check included. `signoff run signoff/waiuku_icp.toml --release` on
+r15's build, from a clean clone of the same commit beside the locked
+limits, then gave SIGNOFF PASS with 29 checks passed, the lock among them,
+and the report marks it a release (`runs/r15_release.rst`). Run r20 built
+f2fa1ea again from a clean clone and gave SIGNOFF PASS with r15's figures,
+so release 1.0 still builds from its commit. The targets table below is
+r15's.
+
+Release 1.1 lowers the power at the workload with the same function,
+clocks and outline. Its candidate run r19 (commit 6b815b9) met both power
+goals, 62.96 mW in all (limit 72.0) and 21.77 mW outside the SRAMs (limit
+22.2), and passed every sign-off check but one: the comparison of the final
+netlist with the RTL (`rtl`), which paired the wrong registers of an
+accumulator array whose names synthesis and the check flatten differently.
+Commit cec3541 declares that array differently, with the same function; its
+build, run r21, had not finished at the end of this session, so release 1.1
+has no signed-off run and no release run yet. The own check of the
+starting utilization fails on release 1.1 (0.489 against 0.48 within
+0.005, under the frozen outline) and is listed in `signoff/pending`, which
+also keeps the run-record row that release 1.1 moves by design and the
+argument about four surviving mutants. Records: `runs/r19_release_candidate.rst`
+(runs r16 to r21) and `runs/power_1_1.rst` (1.0 against the 1.1 candidate,
+by part).
+
+## Releases
+
+| Release | Commit | Run | Main figures | What changed |
+|---|---|---|---|---|
+| 1.0 | f2fa1ea | r15 (release run on r15's build); rebuilt as r20 | SIGNOFF PASS; 143.51 points/us; setup +38.9 ps, hold +4.4 ps; power 90.0 mW (24.7 mW outside the SRAMs); 76,521 cells | first release |
+| 1.1 | not released | candidate r19 (6b815b9): SIGNOFF FAIL on `rtl` only; r21 (cec3541) not finished | r19: 143.51 points/us; setup +43.9 ps, hold +2.0 ps; power 62.96 mW (21.77 mW outside the SRAMs); 78,639 cells; 2,576 hold buffers | see below |
+
+Release 1.1 changes, each with its reason in the specification (Power,
+Accumulator, Clocking) and its case in the design review (Release 1.1
+changes):
+
+- each SRAM is clocked by its own gate beside its clock pin, open only in
+  cycles that may access it (SRAM clock-pin power 26.93 to 2.90 mW in the
+  sign-off's estimate, an upper bound since the Liberty charges every edge);
+- the accumulator's 28 totals are held in place, each block of four behind
+  its own gate, with the select in copies and the saturation clamp moved to
+  the read (flop power 7.18 to 4.61 mW);
+- tap and branch buffers of the clk_core tree are BUFx12f;
+- scan chains keep each clock leaf whole and go on to the nearest leaf, and
+  the shift-mode hold stage estimates clock wire on M5 (hold buffers 4,160
+  to 2,576);
+- the ECO route gives guides to touched nets that the incremental global
+  route leaves without, and stops on a touched net without wire (run r18);
+- power goals of 72 mW and 22.2 mW outside the SRAMs in the sign-off
+  configuration; own reports of power by part, clock gating and leakage at
+  SS; an own check that a V6 via fits at every crossing of kept M6 and M7
+  tracks over the abstract.
 
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
@@ -47,7 +92,7 @@ All figures are from run r15 (commit f2fa1ea) unless the row says otherwise.
 | Hold, every mode and corner | 0 ps | +4.4 ps | sign-off |
 | Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.282 ns, 10.3 fF (`scan_en` 0.42 ns in r09) | sign-off |
 | Clock slew at TT | 60 ps | 44.2 ps | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 52.3 ps, 246.9 to 299.2 ps (FF: 33.6 ps, 149.3 to 183.0 ps) | figures script |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 52.3 ps, 246.9 to 299.2 ps (FF: 33.6 ps, 149.3 to 183.0 ps); see the note below the table | figures script |
 | Port registers from their interface mean | 30 ps | within 11.8 ps on every interface | figures script |
 | Router markers | 0 | 0 | sign-off |
 | Static IR drop per rail | 3% | VDD 1.62%, VSS 1.04% (estimates) | sign-off |
@@ -60,7 +105,19 @@ All figures are from run r15 (commit f2fa1ea) unless the row says otherwise.
 | SLVT share of cells | at most 35% | 3.8% | figures script |
 | Starting utilization | 48% | 48.4% | figures script |
 | Scan chains | one domain each, at most 360 flops | 34 chains, at most 338 flops; all 34 shift on the final database | floorplan check, scan shift |
-| Power at the workload | (reported) | 90.0 mW (estimate, SRAMs 65.3 mW) | sign-off |
+| Power at the workload | (reported in 1.0; 72.0 mW from 1.1) | 90.0 mW (estimate, SRAMs 65.3 mW); 1.1 candidate r19: 62.96 mW | sign-off |
+| Power outside the SRAMs (`power_mw - macro_power_mw`) | 22.2 mW from 1.1 | 24.7 mW; 1.1 candidate r19: 21.77 mW | sign-off |
+
+The insertion delay of this table and the one in the integration notes
+(232.9 to 285.2 ps at SS for the same run r15) are measured on different
+bases. The figures script, which judges the 350 ps limit, takes each sink's
+late arrival at SS, with the `BUFx2_ASAP7_75t_R` driving cell that the
+committed SDC puts on the clock port and the constraints' 5% late
+derate. The hand-off
+takes each register and SRAM clock pin midway between its early and late
+arrival, from an ideal edge at the clock port without a driving cell, as
+the Liberty views assume. The chip level balances its tree to the hand-off
+figure (integration notes, Figures of the current run).
 
 ## Layout of the repository
 
@@ -119,6 +176,10 @@ Other targets:
 | `make check-rules` | kept tracks, clock-trunk layers and padding on the routed database |
 | `make check-figures` | starting utilization, SLVT share, skew and insertion of every clock at SS and FF, and the port registers of each interface, on extracted wires |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation through every chain, and the four-state reset check |
+| `make check-crossings` | a V6 via with its enclosures at every crossing of kept M6 and M7 tracks over the hand-off's abstract (`check-crossings-test`: a planted M7 square) |
+| `make power-parts`, `make gating-report`, `make leakage-ss` | power at the workload by part, clock-gating share and enable duty, both from the sign-off's power table, and leakage at SS, 100 C (each with a test on a cut table or a missing corner) |
+| `make eco-wires-test` | the ECO route's guard on nets without wire, on five nets of the routed database made wireless in memory |
+| `make accumulator-test`, `make accumulator-test-mutant` | a unit bench of the accumulator that drives totals past both limits (about three minutes, outside CI), and the same bench on copies whose `column_min` or `column_max` never loads, on which it must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one bench run in Verilator |
 
