@@ -325,7 +325,8 @@ Release 1.1 lowers the power at the workload. Its changes to the
 architecture (SRAM clock gates, totals held in place, BUFx12f tap and
 branch buffers, the scan order and the shift-mode clock estimate) were
 worked through the same way before they were built. Each row is a case that
-failed on the first form of the change.
+failed on the first form of the change. P7 was not found that way: the
+sign-off of run r19 found it after the build.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +386,17 @@ failed on the first form of the change.
        and chains go on to the nearest leaf. Measured on release 1.0's
        inputs: leaf-to-leaf hops 1,459 to 1,105.
      - scan shift through every chain; floorplan check
+   * - P7
+     - high
+     - The select copies of P4 were one array of two unpacked dimensions.
+       Synthesis and the sign-off's reading of the RTL flattened it to
+       colliding register names with different meanings, so the
+       comparison of the final netlist with the RTL paired wrong registers
+       and failed on 2,165 of them (run r19).
+     - The copies are two one-dimensional arrays and a block's flags one
+       vector (commit cec3541).
+     - sign-off ``rtl`` on the synthesis of the change (passed); the
+       full run r21 had not finished
 
 The open clock findings stand as follows after these changes.
 

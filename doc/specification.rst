@@ -443,7 +443,11 @@ one gate delay before the macro's pin. The enables are registered or come
 through a few gates from registers (``read_active``, the fill beat register,
 ``walk_start``, the command state), so this costs the enable paths about
 20 ps at SS against the old ``ce_in`` paths. Hold to the macro's pins is
-repaired at FF with the gate in place.
+repaired at FF with the gate in place. In run r19 the worst setup slack
+through an SRAM gate's enable was +207.3 ps at SS (bank 6) and the worst
+hold slack +89.8 ps at FF (DIR1), on the hand-off
+(``scripts/gate_enable_slack.tcl``); the worst hold to an SRAM pin was
++3.9 ps (release 1.0: +4.4 ps).
 
 The Liberty charges the clock pin's energy on every edge, selected or not.
 A real macro's unselected cycle costs less than an access, so the saving
@@ -456,6 +460,15 @@ Register gating
 Registers that load only now and then stand behind clock gates in the RTL,
 each gate cloned per leaf cluster. The NoC stages are not gated, because
 the link carries no valid bit, and they keep exactly two stages each way.
+
+In run r19, ``scripts/gating_report.py`` on the sign-off's power table
+gives 9,034 of 9,539 clk_core registers behind a gate (94.7%), 992 of
+1,097 on clk_fab (90.4%) and none of the 584 on clk_noc, with a
+register-weighted enable duty of 0.146 on clk_core (release 1.0: 0.295).
+Each totals block gate has a duty of 0.127, against 0.876 for the single
+totals gate of release 1.0. The point pipeline at one point every seven
+cycles was not gated further in release 1.1; the ungated registers are
+1,194 in 195 groups, 1.99 mW, 1.21 mW of it in the NoC stages.
 
 Budgets
 -------
