@@ -147,8 +147,18 @@ Where the 27.0 mW went:
   BUFx12f tap and branch buffers, and gates that switch less.
 - Hold buffers, 0.66 to 0.40 mW: 4,160 to 2,576 (below).
 - Other buffers rose, 3.79 to 4.48 mW (8,484 to 10,476). Item 3 of the
-  job, the repair buffers, was not worked: where these buffers stand and why
-  was not analysed, and none was removed. It stays open.
+  job, the repair buffers, was only started: none was removed, and it
+  stays open. ``scripts/buffer_sources.py`` counts the buffers that
+  placement and its repair insert (named ``place*``) by the first cell
+  ahead of their chain: 6,424 in r20 and 8,340 in r19. Of r19's, 399 follow
+  the NoC's ``flit_west`` stage (r20: 350), across the die to the output
+  stage, and 226 follow the new select copies ``total_at``, which reach the
+  totals along the bank row; 7,187 (r20: 5,647) follow combinational cells,
+  whose names give no unit, so the script does not place them. The rise of
+  1,540 there was not traced further. The other named buffers are port
+  buffers (559 inputs, 427 outputs), the ``scan_en`` tree (669) and
+  ``rebuffer``, ``wire`` and ``load_slew`` repair (471; r20: 403), counted
+  by instance name.
 
 Clock gating
 ------------
