@@ -140,4 +140,8 @@ Run r21
 
 ``make signoff`` on 8 threads in a clean clone of commit cec3541, beside
 the locked limits, started after r19's diagnosis. It had not finished when
-this record was written.
+this record was written. Its stages to global route: synthesis 127 s,
+placement 850 s (-7.0 ps, 2 failing endpoints), tree 354 s, shift hold
+74 s, global route 166 s (+5.0 ps setup, +2.5 ps hold, 77,756 cells, SLVT
+6.0%, no overflow, no trunk wire below M6). The new declaration changed the
+synthesized netlist's names and order, so placement did not repeat r19's.
