@@ -155,8 +155,9 @@ scan check on the placed database with its bad-input tests,
 `signoff run --early` on the placed database, the scan shift simulation and
 the four-state reset check, each with its bad-input test. A dry run of
 `.ci/run` from a clean clone of commit 82f0519, with an empty HOME, passed
-in 1,175 s while a `make signoff` ran beside it, and one of commit ef5048c,
-alone on the machine, in 1,310 s.
+in 1,175 s while a `make signoff` ran beside it, one of commit ef5048c,
+alone on the machine, in 1,310 s, and one of commit 1ff9591, with the RTL
+of release 1.1, in 1,754 s on 7 cores while run r21 used the other 8.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
