@@ -33,11 +33,12 @@ r15's.
 Release 1.1 lowers the power at the workload with the same function,
 clocks and outline. Its candidate run r19 (commit 6b815b9) met both power
 goals, 62.96 mW in all (limit 72.0) and 21.77 mW outside the SRAMs (limit
-22.2), and passed every sign-off check but one: the comparison of the final
+22.2), and passed every sign-off check but two: the run record, pending by
+design since release 1.1 moves the power, and the comparison of the final
 netlist with the RTL (`rtl`), which paired the wrong registers of an
 accumulator array whose names synthesis and the check flatten differently.
 Commit cec3541 declares that array differently, with the same function; its
-build, run r21, had not finished at the end of this session, so release 1.1
+build, run r21, had not finished when this was written, so release 1.1
 has no signed-off run and no release run yet. The own check of the
 starting utilization fails on release 1.1 (0.489 against 0.48 within
 0.005, under the frozen outline) and is listed in `signoff/pending`, which
@@ -76,8 +77,11 @@ changes):
 
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
-its settings. The RTL changed once after the freeze, for the WALK_LIMIT
-behaviour (specification, Point path), under the same outline.
+its settings. The RTL changed after the freeze for the WALK_LIMIT
+behaviour (specification, Point path) before release 1.0, and for release
+1.1 for the power at the workload (SRAM gates and totals held in place,
+specification, Power and Accumulator) and for the sign-off's RTL comparison
+(commit cec3541, specification, Accumulator), all under the same outline.
 
 ## Targets and results
 
