@@ -145,3 +145,20 @@ placement 850 s (-7.0 ps, 2 failing endpoints), tree 354 s, shift hold
 74 s, global route 166 s (+5.0 ps setup, +2.5 ps hold, 77,756 cells, SLVT
 6.0%, no overflow, no trunk wire below M6). The new declaration changed the
 synthesized netlist's names and order, so placement did not repeat r19's.
+
+Its trunk stage did not close: after the third and last round two trunks
+still had wire below M6 outside their pin windows, and the stage went on
+to detailed routing, as it is written to, with its report:
+
+.. code-block:: text
+
+   round 3: 0 markers; trunks with wire below M6 outside their own pin windows or named by a marker: 2 (clknet_core_branch_239, clknet_core_branch_156)
+   trunk wire below M6: clknet_core_branch_239 M3 1.710 um at (104.580 152.046) (104.598 153.756)
+   trunk wire below M6: clknet_core_branch_156 M3 1.944 um at (277.452 3.618) (277.470 5.562)
+   trunk stage: 2 pieces, 3.654 um, 0 markers
+
+Both pieces are short M3 jogs in the rows next to the core's north and
+south edges. Their cause was not looked into. The trunks are held as
+routed, so the rules check (clock-trunk wire on M6 and M7 only) is
+expected to fail on r21's final database, and r21 cannot be the release
+run as it stands.
