@@ -249,6 +249,23 @@ proc marked_trunks {file} {
   return $marked
 }
 
+# CLEARANCE AROUND THE TRUNKS THAT STAY
+# A repair round's blockages keep clear of the wires of the trunks that stay, or each would be a marker. The
+# hole around such a wire is one width and one spacing of its layer, less a nanometre, wide: wider than the
+# layer's end-to-end and corner spacings (0.031 um on M2 and M3, 0.040 um on M4 and M5), and too narrow for a
+# wire of the same layer beside it. In run r21 the holes were 0.12 um wide, a repaired trunk ran on M3 along a
+# neighbour's hole between its own pin windows, and two trunks kept such jogs through all three rounds.
+set clearance [dict create]
+foreach layer_name $blocked_layers {
+  set layer [$tech findLayer $layer_name]
+  set room [expr {[$layer getWidth] + [$layer getSpacing] - round(0.001 * $dbu)}]
+  if {$room <= 0} {
+    error "layer $layer_name has no width or spacing for the trunk repair holes"
+  }
+  dict set clearance $layer_name $room
+}
+puts "clearance around trunks that stay: [join [lmap {name room} $clearance {format "%s %s um" $name [microns $room]}] {, }]"
+
 # REPAIR ROUNDS
 # A trunk of the first pass may run through the pin window of another trunk. Those trunks, and the trunks
 # that a marker names, are routed again, each with windows at its own pins only. The trunks that stay lose
@@ -271,10 +288,9 @@ for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
   set trunk_guides [set_aside_guides $repair]
 
   # Blockages cover each repaired trunk's guides and trunk_repair_margin beyond. Holes are left at its own
-  # pins and, trunk_repair_clearance wide of them, at the wires of the trunks that stay. A blockage counts as
+  # pins and, by the clearance above, at the wires of the trunks that stay. A blockage counts as
   # wide metal and wants wide spacing, so each gets the layer's own width for its rules.
   set margin [expr {round($trunk_repair_margin * $dbu)}]
-  set clearance [expr {round($trunk_repair_clearance * $dbu)}]
   set regions {}
   set holes [dict create]
   dict for {name net} $repair {
@@ -305,7 +321,7 @@ for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
     foreach shape [wire_shapes $net] {
       lassign $shape layer_name x_low y_low x_high y_high
       if {$layer_name in $blocked_layers} {
-        dict lappend holes $layer_name [grow [list $x_low $y_low $x_high $y_high] $clearance]
+        dict lappend holes $layer_name [grow [list $x_low $y_low $x_high $y_high] [dict get $clearance $layer_name]]
       }
     }
   }

@@ -20,10 +20,10 @@ set trunk_spacing 0.064
 # The trunks are routed alone first, with the layers below M6 blocked outside a window around each of their
 # pins. The reach is half the gap of the closest pin pairs that were joined on M3 in r09, so two windows of one
 # net never touch. A trunk that ran through another trunk's window is routed again inside its guides and the
-# margin around them, with holes at its own pins and clear of the trunk wires that stay.
+# margin around them, with holes at its own pins and clear of the trunk wires that stay (by one width and one
+# spacing of the layer, less a nanometre, set in the trunk stage from the technology).
 set trunk_window_reach 0.7
 set trunk_repair_margin 3.0
-set trunk_repair_clearance 0.12
 # Rounds of repair, and the detailed router's iterations in each. The full detailed route leaves the trunks as
 # they are, so the trunk stage itself must end with no marker on them.
 set trunk_repair_rounds 3
