@@ -250,19 +250,14 @@ proc marked_trunks {file} {
 }
 
 # CLEARANCE AROUND THE TRUNKS THAT STAY
-# A repair round's blockages keep clear of the wires of the trunks that stay, or each would be a marker. The
-# hole around such a wire is one width and one spacing of its layer, less a nanometre, wide: wider than the
-# layer's end-to-end and corner spacings (0.031 um on M2 and M3, 0.040 um on M4 and M5), and too narrow for a
-# wire of the same layer beside it. In run r21 the holes were 0.12 um wide, a repaired trunk ran on M3 along a
-# neighbour's hole between its own pin windows, and two trunks kept such jogs through all three rounds.
+# A repair round's blockages keep clear of the wires of the trunks that stay by trunk_repair_clearance, a
+# figure for each blocked layer (settings, with its reasons)
 set clearance [dict create]
 foreach layer_name $blocked_layers {
-  set layer [$tech findLayer $layer_name]
-  set room [expr {[$layer getWidth] + [$layer getSpacing] - round(0.001 * $dbu)}]
-  if {$room <= 0} {
-    error "layer $layer_name has no width or spacing for the trunk repair holes"
+  if {![dict exists $trunk_repair_clearance $layer_name]} {
+    error "trunk_repair_clearance has no figure for $layer_name"
   }
-  dict set clearance $layer_name $room
+  dict set clearance $layer_name [expr {round([dict get $trunk_repair_clearance $layer_name] * $dbu)}]
 }
 puts "clearance around trunks that stay: [join [lmap {name room} $clearance {format "%s %s um" $name [microns $room]}] {, }]"
 

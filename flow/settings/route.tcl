@@ -20,10 +20,20 @@ set trunk_spacing 0.064
 # The trunks are routed alone first, with the layers below M6 blocked outside a window around each of their
 # pins. The reach is half the gap of the closest pin pairs that were joined on M3 in r09, so two windows of one
 # net never touch. A trunk that ran through another trunk's window is routed again inside its guides and the
-# margin around them, with holes at its own pins and clear of the trunk wires that stay (by one width and one
-# spacing of the layer, less a nanometre, set in the trunk stage from the technology).
+# margin around them, with holes at its own pins and clear of the trunk wires that stay.
 set trunk_window_reach 0.7
 set trunk_repair_margin 3.0
+# The hole around a wire of a trunk that stays is, on each side, the spacing that the detailed router wants
+# between a blockage and a wire of the layer plus one wire width. The router is taken to count a blockage as
+# wide metal whatever its effective width, as the trial below suggests: 0.072 um on M4 and M5 (the wide row
+# of their spacing table), 0.018 um on M2 and M3, which have no table. The hole is then wider than every
+# spacing and keep-out at the wire's ends (0.031 um on M2 and M3, 0.048 um on M4 and M5), and too narrow for
+# another wire beside it, which would need the layer's spacing, a width and the blockage spacing (0.054 um on
+# M2 and M3, 0.120 um on M4 and M5). In run r21 the holes were 0.12 um on every layer, and two repaired
+# trunks kept M3 jogs between their own pin windows on the track beside a neighbour's wire. A trial on r21's
+# global-route database with 0.035 um on M2 and M3 and 0.047 um on M4 and M5 had 4,001 markers in the first
+# iteration of its first round, 3,346 of them spacing on M4 and M5 and 22 on M2, none on M3.
+set trunk_repair_clearance {M2 0.036 M3 0.036 M4 0.096 M5 0.096}
 # Rounds of repair, and the detailed router's iterations in each. The full detailed route leaves the trunks as
 # they are, so the trunk stage itself must end with no marker on them.
 set trunk_repair_rounds 3
