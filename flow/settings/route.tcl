@@ -23,17 +23,16 @@ set trunk_spacing 0.064
 # margin around them, with holes at its own pins and clear of the trunk wires that stay.
 set trunk_window_reach 0.7
 set trunk_repair_margin 3.0
-# The hole around a wire of a trunk that stays is, on each side, the spacing that the detailed router wants
-# between a blockage and a wire of the layer plus one wire width. The router is taken to count a blockage as
-# wide metal whatever its effective width, as the trial below suggests: 0.072 um on M4 and M5 (the wide row
-# of their spacing table), 0.018 um on M2 and M3, which have no table. The hole is then wider than every
-# spacing and keep-out at the wire's ends (0.031 um on M2 and M3, 0.048 um on M4 and M5), and too narrow for
-# another wire beside it, which would need the layer's spacing, a width and the blockage spacing (0.054 um on
-# M2 and M3, 0.120 um on M4 and M5). In run r21 the holes were 0.12 um on every layer, and two repaired
-# trunks kept M3 jogs between their own pin windows on the track beside a neighbour's wire. A trial on r21's
-# global-route database with 0.035 um on M2 and M3 and 0.047 um on M4 and M5 had 4,001 markers in the first
-# iteration of its first round, 3,346 of them spacing on M4 and M5 and 22 on M2, none on M3.
-set trunk_repair_clearance {M2 0.036 M3 0.036 M4 0.096 M5 0.096}
+# The hole around a wire of a trunk that stays is 0.12 um on each side, but on M3, where it is 0.036 um: the
+# minimum spacing between a blockage and a wire (0.018 um, M3 has no spacing table) and one wire width. Such
+# a hole is wider than the end-to-end spacing (0.031 um) and too narrow for another M3 wire beside the staying
+# one, which would need 0.054 um. In run r21, with 0.12 um on every layer, two repaired trunks kept M3 jogs
+# between their own pin windows on the track beside a neighbour's M3 wire, inside its hole. Trials on r21's
+# global-route database, first repair round: 0.035 um on M2 and M3 and 0.047 um on M4 and M5 left 4,001
+# markers after the first iteration, 3,346 of them spacing on M4 and M5; 0.036 um on M2 and M3 and 0.096 um
+# on M4 and M5 left 362 after the fourth, spacing on M4 and M5 and end-of-line keep-outs on M2, and none on
+# M3 in either. With 0.12 um on those layers r21's rounds ended without markers.
+set trunk_repair_clearance {M2 0.12 M3 0.036 M4 0.12 M5 0.12}
 # Rounds of repair, and the detailed router's iterations in each. The full detailed route leaves the trunks as
 # they are, so the trunk stage itself must end with no marker on them.
 set trunk_repair_rounds 3
