@@ -160,6 +160,24 @@ Where the 27.0 mW went:
   ``rebuffer``, ``wire`` and ``load_slew`` repair (471; r20: 403), counted
   by instance name.
 
+  Where the ``place*`` buffers come from, read from the placement logs
+  (``logs/place.log``) of r20 and r19: they are the kept changes of the
+  timing-driven global placement, not of the repair after it. At its second
+  timing-driven iteration, whose changes it keeps, the placer first repairs
+  slew, capacitance and long wires (r20: 778 slew, 168 capacitance and 318
+  long-wire nets, 2,642 buffers; r19: 848, 182 and 343, 2,849 buffers) and
+  then buffers again for timing over every net, which ends at "removed
+  8,291, inserted 6,424" in r20 and "removed 10,111, inserted 8,341" in
+  r19, the same counts as ``buffer_sources.py`` reads on the final netlist.
+  At both iterations the placer reads a worst slack of -1.1 ns, before the
+  port buffers, the ``scan_en`` tree and the repair after placement exist;
+  which paths set that figure was not read. The repair after placement
+  added fewer: 223 (r20: 234) for long wires and slew, then 282 (270) after
+  the port buffers. So the rise of 1,917 comes from the placer's own
+  buffering pass on the 1.1 netlist; a placement without that pass, or with
+  the port buffers and test trees in place before it, was not tried in
+  release 1.1.
+
 Clock gating
 ------------
 
