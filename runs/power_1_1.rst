@@ -171,7 +171,13 @@ Where the 27.0 mW went:
   r19, the same counts as ``buffer_sources.py`` reads on the final netlist.
   At both iterations the placer reads a worst slack of -1.1 ns, before the
   port buffers, the ``scan_en`` tree and the repair after placement exist;
-  which paths set that figure was not read. The repair after placement
+  which paths set that figure was not read. On run r24's database after
+  global placement (``place_global.odb``, placement parasitics, SS, ideal
+  clocks, read with ``report_checks``), the five worst clk_core endpoints
+  are the interpolator's gradient registers (``out_gradient`` and
+  ``held3_gradient_x``) at -234 to -208 ps, on paths of the placer's
+  buffers and the interpolator's arithmetic; the other clocks and the
+  crossing paths pass by 290 ps or more. The repair after placement
   added fewer: 223 (r20: 234) for long wires and slew, then 282 (270) after
   the port buffers. So the rise of 1,917 comes from the placer's own
   buffering pass on the 1.1 netlist; a placement without that pass, or with
