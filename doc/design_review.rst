@@ -395,8 +395,8 @@ sign-off of run r19 found it after the build.
        and failed on 2,165 of them (run r19).
      - The copies are two one-dimensional arrays and a block's flags one
        vector (commit cec3541).
-     - sign-off ``rtl`` on the synthesis of the change (passed); the
-       full run r21 had not finished
+     - sign-off ``rtl`` on the synthesis of the change (passed), and in
+       the release run of 1.1 on run r24's build (passed)
 
 The open clock findings stand as follows after these changes.
 

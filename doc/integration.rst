@@ -5,8 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r15, the release run, a ``make signoff`` from a clean
-checkout of release 1.0, whose
+are those of run r24, a ``make signoff`` from a clean checkout whose
+build is release 1.1's (signed off by the release run on it), whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -53,39 +53,39 @@ the Liberty views assume there, to the rising clock pin of every register
 and SRAM. Each sink is taken midway between its early and late arrival, on
 the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
-8.6 to 14.6 ps later at SS in run r15, because it includes the ``BUFx2_ASAP7_75t_R``
+9.2 to 14.9 ps later at SS in run r24 (r15: 8.6 to 14.6), because it includes the ``BUFx2_ASAP7_75t_R``
 driver of the SDC and leaves the SRAMs out.
-The README's insertion (246.9 to 299.2 ps at SS for run r15), which
+The README's insertion (242.3 to 306.9 ps at SS for run r24), which
 judges the specification's 350 ps limit, is the project's figures script:
 each sink's late arrival, with that driver at the port and the
 constraints' 5% late derate. Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.1 candidate run r19 gives
-230.4/270.2/294.2 ps at SS here (min/mean/max) and 244.3 to 308.2 ps in the
-figures script; the table stays release 1.0's until 1.1 is signed off.
+here, which match the Liberty views. Release 1.0 (run r15) gave
+232.9/266.6/285.2 ps at SS here (min/mean/max) and 246.9 to 299.2 ps in
+the figures script.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    232.9/266.6/285.2  r15        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    148.6/169.7/184.9  r15        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     151.7/164.9/186.6  r15        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     91.3/99.9/113.9    r15        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     164.3/172.3/179.1  r15        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     115.3/122.0/127.8  r15        hand-off, OpenSTA
-port registers from their mean at SS      core 14.2,         r15        sign-off ``clocks``
-                                          fab 20.6, noc 7.9
-``fill_`` registers from their own mean   11.5               r15        figures script
+clk_core insertion at SS, min/mean/max    228.4/270.0/292.9  r24        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    146.7/172.2/191.9  r24        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     151.2/166.1/184.5  r24        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     89.9/100.4/112.3   r24        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     167.5/175.5/184.1  r24        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     117.8/124.8/132.1  r24        hand-off, OpenSTA
+port registers from their mean at SS      core 15.6,         r24        sign-off ``clocks``
+                                          fab 18.5, noc 8.7
+``fill_`` registers from their own mean   13.1               r24        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +38.9              r15        sign-off
-hold slack, func / shift                  +4.4 / +4.4        r15        sign-off
-power at the workload (estimate)          90.0 mW, SRAMs     r15        sign-off ``power``
-                                          65.3 mW
-static IR drop, VDD (estimate)            1.62% (11.3 mV)    r15        sign-off ``ir``
-static IR drop, VSS (estimate)            1.04% (7.3 mV)     r15        sign-off ``ir``
-chip share of the 3% at the pins, VDD     1.38% (9.7 mV)     r15        3% less the block's
-chip share of the 3% at the pins, VSS     1.96% (13.7 mV)    r15        3% less the block's
-scan chains, flops per chain              core 337 to 338,   r15        flow scan report
+setup slack at SS, func                   +30.0              r24        sign-off
+hold slack, func / shift                  +3.8 / +3.4        r24        sign-off
+power at the workload (estimate)          63.0 mW, SRAMs     r24        sign-off ``power``
+                                          41.2 mW
+static IR drop, VDD (estimate)            0.95% (6.6 mV)     r24        sign-off ``ir``
+static IR drop, VSS (estimate)            0.55% (3.9 mV)     r24        sign-off ``ir``
+chip share of the 3% at the pins, VDD     2.05% (14.4 mV)    r24        3% less the block's
+chip share of the 3% at the pins, VSS     2.45% (17.1 mV)    r24        3% less the block's
+scan chains, flops per chain              core 340 to 341,   r24        flow scan report
                                           fab 274 to 275,
                                           noc 292
 ========================================= ================== ========== =====================
@@ -203,8 +203,8 @@ Routing over the block
   turns from a kept M6 track to a kept M7 track at any crossing.
   ``make check-crossings`` places the technology's default VIA67 at each of
   the 475,308 crossings and finds no pin or obstruction of the abstract on
-  M6, V6 or M7 within minimum spacing of its cut or enclosures (run r15's
-  abstract). The via fits with no margin, because its enclosures extend
+  M6, V6 or M7 within minimum spacing of its cut or enclosures (the
+  abstracts of runs r15 and r24). The via fits with no margin, because its enclosures extend
   only along the tracks. End-of-line and corner spacing are not checked.
 - Every other route and every top-level cell keeps out of the block's
   outline.
@@ -232,10 +232,13 @@ being handed off, and fails on any difference.
 Open items
 ----------
 
-None for integration. Run r15 gave SIGNOFF PASS, and every own check
-passed on its final database, the rules check included: all 330 clock-trunk
-nets lie on M6 and M7 outside their pin windows (3,946 um on M6 and
-3,497 um on M7), and no shape stands on or within spacing of a kept track
-(``reports/check_rules.txt``). The project's pending list keeps one row,
-the argument that three surviving mutants of the sign-off's mutant run are
-equivalent to the design.
+None for integration. Release 1.1 (run r24 and the release run on its
+build) gave SIGNOFF PASS, and every own check but one passed on r24's
+final database, the rules check included: all 331 clock-trunk nets lie on
+M6 and M7 outside their pin windows (4,214 um on M6 and 3,570 um on M7),
+and no shape stands on or within spacing of a kept track
+(``reports/check_rules.txt``). The one miss, the starting utilization of
+the floorplan (0.488 against 0.48 within 0.005), does not touch
+integration: the outline is the frozen one. The project's pending list
+keeps it and the argument about four surviving mutants of the sign-off's
+mutant run.

@@ -266,8 +266,9 @@ ps after the ungated ones (runs r05 to r07). The tree is therefore built
 from the floorplan, so that every sink sees the same stages and nearly the
 same trunk wire. Release 1.1 holds the totals in seven blocks, each behind
 a gate of its own (see Accumulator), and gives each SRAM a gate (see
-Power): the tree stage of run r19 counts 120 gates over all clocks, 10
-of them for the SRAMs, and makes 897 clones.
+Power): the placement of run r24, release 1.1's build, counts 120 gates
+over all clocks, 10 of them for the SRAMs, and makes 911 clones (the
+candidate run r19: 897).
 
 Leaf level
 ~~~~~~~~~~
@@ -411,6 +412,11 @@ at the clock pin, 1.345 pJ an edge. A macro clocked on every edge costs
 2.69 mW at 1 GHz whether it is accessed or not, which was 26.9 mW of release
 1.0's 90.0 mW.
 
+Release 1.1 has a power goal of 72.0 mW at the workload and 22.2 mW
+outside the SRAMs (``power_mw - macro_power_mw``). Run r24, release 1.1's
+build, gives 63.02 mW and 21.83 mW, with 2.90 mW at the SRAM clock pins
+(the power record of release 1.1 gives every part).
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -443,11 +449,12 @@ one gate delay before the macro's pin. The enables are registered or come
 through a few gates from registers (``read_active``, the fill beat register,
 ``walk_start``, the command state), so this costs the enable paths about
 20 ps at SS against the old ``ce_in`` paths. Hold to the macro's pins is
-repaired at FF with the gate in place. In run r19 the worst setup slack
-through an SRAM gate's enable was +207.3 ps at SS (bank 6) and the worst
-hold slack +89.8 ps at FF (DIR1), on the hand-off
-(``scripts/gate_enable_slack.tcl``); the worst hold to an SRAM pin was
-+3.9 ps (release 1.0: +4.4 ps).
+repaired at FF with the gate in place. In run r24, release 1.1's build,
+the worst setup slack through an SRAM gate's enable was +284.3 ps at SS
+(bank 1) and the worst hold slack +105.9 ps at FF (bank 4), on the
+hand-off (``scripts/gate_enable_slack.tcl``); the worst hold to an SRAM
+pin was +3.8 ps (release 1.0: +4.4 ps). The candidate run r19 read
++207.3 ps, +89.8 ps and +3.9 ps.
 
 The Liberty charges the clock pin's energy on every edge, selected or not.
 A real macro's unselected cycle costs less than an access, so the saving
@@ -461,14 +468,15 @@ Registers that load only now and then stand behind clock gates in the RTL,
 each gate cloned per leaf cluster. The NoC stages are not gated, because
 the link carries no valid bit, and they keep exactly two stages each way.
 
-In run r19, ``scripts/gating_report.py`` on the sign-off's power table
+In run r24, release 1.1's build, as in the candidate run r19,
+``scripts/gating_report.py`` on the sign-off's power table
 gives 9,034 of 9,539 clk_core registers behind a gate (94.7%), 992 of
 1,097 on clk_fab (90.4%) and none of the 584 on clk_noc, with a
 register-weighted enable duty of 0.146 on clk_core (release 1.0: 0.295).
 Each totals block gate has a duty of 0.127, against 0.876 for the single
 totals gate of release 1.0. The point pipeline at one point every seven
 cycles was not gated further in release 1.1; the ungated registers are
-1,194 in 195 groups, 1.99 mW, 1.21 mW of it in the NoC stages.
+1,194 in 196 groups (r19: 195), 1.99 mW, 1.21 mW of it in the NoC stages.
 
 Budgets
 -------
@@ -569,7 +577,8 @@ The residual and Jacobian (11,686 against 4,000) and the interpolator (8,855
 against 5,000) exceed the per-unit split of the estimate (run r01) the most.
 
 The table is run r07's synthesis. Release 1.1 changes three units: the
-synthesis of run r19 gives 67,835 cells, with 18,230 in the accumulator
+synthesis of run r24, release 1.1's build, gives 67,397 cells in its unit
+report (67,387 in the sign-off's count), with 18,233 in the accumulator
 (totals held in place, with their select copies and saturation flags),
 286 in each bank read and 703 in the directory walk (SRAM gate enables).
 Other units have moved since run r07 too; ``reports/synth_units.txt`` of

@@ -158,7 +158,7 @@ to detailed routing, as it is written to, with its report:
    trunk stage: 2 pieces, 3.654 um, 0 markers
 
 Both pieces are short M3 jogs in the rows next to the core's north and
-south edges. Their cause was not looked into. The trunks are held as
-routed, so the rules check (clock-trunk wire on M6 and M7 only) is
-expected to fail on r21's final database, and r21 cannot be the release
-run as it stands.
+south edges. The trunks are held as routed, so the rules check
+(clock-trunk wire on M6 and M7 only) was expected to fail on r21's final
+database. Their cause, the fix and the release run r24 are in
+``r24_release.rst``.

@@ -12,47 +12,41 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r15, the release run. The ten macros stand in one
-row north of centre, with the logic in the bands north and south of it, and
-the clock trunks are drawn in red over the cell outlines. `make pictures`
+The routed block of run r24, the release run of 1.1. The ten macros stand
+in one row north of centre, with the logic in the bands north and south of
+it, and the clock trunks are drawn in red over the cell outlines. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.0 (commit f2fa1ea) is signed off; release 1.1 is not
-yet.** Run r15, `make signoff` on 8 threads from a clean checkout of
-f2fa1ea with an empty build folder, gave SIGNOFF PASS (28 checks passed, six
-not applicable), and every own check passed on its final database, the
-rules check included. `signoff run signoff/waiuku_icp.toml --release` on
-r15's build, from a clean clone of the same commit beside the locked
-limits, then gave SIGNOFF PASS with 29 checks passed, the lock among them,
-and the report marks it a release (`runs/r15_release.rst`). Run r20 built
-f2fa1ea again from a clean clone and gave SIGNOFF PASS with r15's figures,
-so release 1.0 still builds from its commit. The targets table below is
-r15's.
+**Status: release 1.1 (commit 7239ee4) is signed off.** Run r24, `make
+signoff` on 8 threads from a clean checkout of commit a38c39e with an empty
+build folder beside the locked limits, gave SIGNOFF OPEN with only the run
+record open, which release 1.1 moves by design (power 63.015 mW against
+1.0's 89.985 mW). `signoff run --record` on r24's build wrote
+`runs/signoff.csv` again, and commit 7239ee4 holds it and drops the
+pending row; its flow, constraints and RTL equal a38c39e's. `signoff run
+signoff/waiuku_icp.toml --release` on r24's build, from a clean clone of
+7239ee4 beside the locked limits, then gave SIGNOFF PASS with 29 checks
+passed, the lock among them, and both power goals met: 63.02 mW in all
+(limit 72.0) and 21.83 mW outside the SRAMs (limit 22.2). Every own check
+passed on r24's final database but one: the starting utilization, 0.488
+against 0.48 within 0.005, which release 1.1 misses under the frozen
+outline and which `signoff/pending` lists with the four surviving mutants.
+Records: `runs/r24_release.rst` (runs r21 to r24), `runs/power_1_1.rst`
+(1.0 against 1.1, by part) and `runs/r19_release_candidate.rst` (r16 to
+r20).
 
-Release 1.1 lowers the power at the workload with the same function,
-clocks and outline. Its candidate run r19 (commit 6b815b9) met both power
-goals, 62.96 mW in all (limit 72.0) and 21.77 mW outside the SRAMs (limit
-22.2), and passed every sign-off check but two: the run record, pending by
-design since release 1.1 moves the power, and the comparison of the final
-netlist with the RTL (`rtl`), which paired the wrong registers of an
-accumulator array whose names synthesis and the check flatten differently.
-Commit cec3541 declares that array differently, with the same function; its
-build, run r21, had not finished when this was written, so release 1.1
-has no signed-off run and no release run yet. The own check of the
-starting utilization fails on release 1.1 (0.489 against 0.48 within
-0.005, under the frozen outline) and is listed in `signoff/pending`, which
-also keeps the run-record row that release 1.1 moves by design and the
-argument about four surviving mutants. Records: `runs/r19_release_candidate.rst`
-(runs r16 to r21) and `runs/power_1_1.rst` (1.0 against the 1.1 candidate,
-by part).
+Release 1.0 (commit f2fa1ea) was signed off by run r15 and its release run
+(`runs/r15_release.rst`); run r20 built f2fa1ea again from a clean clone
+and gave SIGNOFF PASS with r15's figures, so release 1.0 still builds from
+its commit.
 
 ## Releases
 
 | Release | Commit | Run | Main figures | What changed |
 |---|---|---|---|---|
 | 1.0 | f2fa1ea | r15 (release run on r15's build); rebuilt as r20 | SIGNOFF PASS; 143.51 points/us; setup +38.9 ps, hold +4.4 ps; power 90.0 mW (24.7 mW outside the SRAMs); 76,521 cells | first release |
-| 1.1 | not released | candidate r19 (6b815b9): SIGNOFF FAIL on `rtl` only; r21 (cec3541) not finished | r19: 143.51 points/us; setup +43.9 ps, hold +2.0 ps; power 62.96 mW (21.77 mW outside the SRAMs); 78,639 cells; 2,576 hold buffers | see below |
+| 1.1 | 7239ee4 | r24 (`make signoff` of a38c39e, whose design files 7239ee4 keeps), with the release run on r24's build | SIGNOFF PASS; 143.51 points/us; setup +30.0 ps, hold +3.4 ps; power 63.02 mW (21.83 mW outside the SRAMs); 77,810 cells; 2,576 hold buffers | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -70,6 +64,9 @@ changes):
   to 2,576);
 - the ECO route gives guides to touched nets that the incremental global
   route leaves without, and stops on a touched net without wire (run r18);
+- the trunk stage's repair rounds leave 0.036 um, not 0.12 um, of M3 free
+  around the trunks that stay, so that a repaired trunk can no longer run
+  on M3 beside a neighbour between its own pin windows (run r21);
 - power goals of 72 mW and 22.2 mW outside the SRAMs in the sign-off
   configuration; own reports of power by part, clock gating and leakage at
   SS; an own check that a V6 via fits at every crossing of kept M6 and M7
@@ -85,35 +82,37 @@ specification, Power and Accumulator) and for the sign-off's RTL comparison
 
 ## Targets and results
 
-All figures are from run r15 (commit f2fa1ea) unless the row says otherwise.
+All figures are from run r24 (release 1.1, commit a38c39e, whose design
+files release commit 7239ee4 keeps) unless the row says otherwise; 1.0's
+figure follows in brackets where 1.1 changed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | sign-off bench |
-| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.3%, branches 96.3%; 29 of 30 mutants caught, 3 equivalent survivors argued in `signoff/pending`) | sign-off |
+| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7%, branches 96.8%; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
-| Setup at SS, extracted (func) | 0 ps | +38.9 ps | sign-off |
-| Hold, every mode and corner | 0 ps | +4.4 ps | sign-off |
-| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.282 ns, 10.3 fF (`scan_en` 0.42 ns in r09) | sign-off |
-| Clock slew at TT | 60 ps | 44.2 ps | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 52.3 ps, 246.9 to 299.2 ps (FF: 33.6 ps, 149.3 to 183.0 ps); see the note below the table | figures script |
-| Port registers from their interface mean | 30 ps | within 11.8 ps on every interface | figures script |
+| Setup at SS, extracted (func) | 0 ps | +30.0 ps (1.0: +38.9) | sign-off |
+| Hold, every mode and corner | 0 ps | +3.4 ps (1.0: +4.4) | sign-off |
+| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.271 ns, 9.2 fF (`scan_en` 0.42 ns in r09) | sign-off |
+| Clock slew at TT | 60 ps | 46.2 ps | sign-off |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 64.5 ps, 242.3 to 306.9 ps (FF: 40.8 ps, 148.3 to 189.2 ps); 1.0: 52.3 ps, 246.9 to 299.2 ps; see the note below the table | figures script |
+| Port registers from their interface mean | 30 ps | within 15.6 ps on every interface | figures script |
 | Router markers | 0 | 0 | sign-off |
-| Static IR drop per rail | 3% | VDD 1.62%, VSS 1.04% (estimates) | sign-off |
+| Static IR drop per rail | 3% | VDD 0.95%, VSS 0.55% (estimates; 1.0: 1.62%, 1.04%) | sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | sign-off |
 | Kept tracks, padding (routed) | zero violations | 0; 0 | rules script |
-| Clock-trunk wire on M6-M7 | all | all: 3,946 um on M6 and 3,497 um on M7, none below M6 outside the pin windows (r11: 64.4 um in 53 pieces) | rules script |
+| Clock-trunk wire on M6-M7 | all | all: 4,214 um on M6 and 3,570 um on M7, none below M6 outside the pin windows (r11: 64.4 um in 53 pieces; r21: 3.7 um in 2 pieces) | rules script |
 | Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | sign-off |
-| Hold buffers | (reported) | 4,160 (12,755 in r07) | flow logs |
-| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 71,961 placed, 76,521 at sign-off | flow report, sign-off |
-| SLVT share of cells | at most 35% | 3.8% | figures script |
-| Starting utilization | 48% | 48.4% | figures script |
-| Scan chains | one domain each, at most 360 flops | 34 chains, at most 338 flops; all 34 shift on the final database | floorplan check, scan shift |
-| Power at the workload | (reported in 1.0; 72.0 mW from 1.1) | 90.0 mW (estimate, SRAMs 65.3 mW); 1.1 candidate r19: 62.96 mW | sign-off |
-| Power outside the SRAMs (`power_mw - macro_power_mw`) | 22.2 mW from 1.1 | 24.7 mW; 1.1 candidate r19: 21.77 mW | sign-off |
+| Hold buffers | (reported) | 2,576 (1.0: 4,160; 12,755 in r07) | flow logs |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 74,838 placed, 77,810 at sign-off (1.0: 71,961 and 76,521) | flow report, sign-off |
+| SLVT share of cells | at most 35% | 6.0% (1.0: 3.8%) | figures script |
+| Starting utilization | 48% | 48.8%, a miss listed in `signoff/pending` (1.0: 48.4%) | figures script |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 341 flops; all 34 shift on the final database | floorplan check, scan shift |
+| Power at the workload | at most 72.0 mW from 1.1 (reported in 1.0) | 63.02 mW (estimate, SRAMs 41.19 mW; 1.0: 89.99 mW) | sign-off |
+| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW from 1.1 | 21.83 mW (1.0: 24.73 mW) | sign-off |
 
 The insertion delay of this table and the one in the integration notes
-(232.9 to 285.2 ps at SS for the same run r15) are measured on different
+(228.4 to 292.9 ps at SS for the same run r24) are measured on different
 bases. The figures script, which judges the 350 ps limit, takes each sink's
 late arrival at SS, with the `BUFx2_ASAP7_75t_R` driving cell that the
 committed SDC puts on the clock port and the constraints' 5% late
