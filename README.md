@@ -64,9 +64,10 @@ changes):
   to 2,576);
 - the ECO route gives guides to touched nets that the incremental global
   route leaves without, and stops on a touched net without wire (run r18);
-- the trunk stage's repair rounds leave 0.036 um, not 0.12 um, of M3 free
-  around the trunks that stay, so that a repaired trunk can no longer run
-  on M3 beside a neighbour between its own pin windows (run r21);
+- the trunk stage's repair rounds leave holes of 0.036 um, not 0.12 um,
+  in their M3 blockages around the trunks that stay, so that a repaired
+  trunk can no longer run on M3 beside a neighbour between its own pin
+  windows (run r21);
 - power goals of 72 mW and 22.2 mW outside the SRAMs in the sign-off
   configuration; own reports of power by part, clock gating and leakage at
   SS; an own check that a V6 via fits at every crossing of kept M6 and M7
