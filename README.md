@@ -164,8 +164,8 @@ alone on the machine, in 1,310 s, and one of commit 1ff9591, with the RTL
 of release 1.1, in 1,754 s on 7 cores while run r21 used the other 8,
 and one of commit 2eff422 (release 1.1 with its records), alone on the
 machine, in 1,670 s. That is above the 20 minutes or so that release 1.0's
-CI took (1,310 s): the flow part places the larger 1.1 netlist, and its
-placement took 1,047 s in run r24 against 792 s in r15.
+CI took (1,310 s): in this dry run the flow part's placement of the 1.1
+netlist took 1,059 s of it (release 1.0's placement: 792 s in run r15).
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
