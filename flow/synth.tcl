@@ -60,6 +60,10 @@ foreach module [tee -q -s result.string select -list-mod *] {
   lappend units [list $path $base]
 }
 
+# CELLS BY UNIT AND TYPE, before flattening: each module instance is a module of its own, so
+# scripts/area_units.py can give cells and area by unit and by cell class
+tee -q -o $report_dir/synth_hier_stat.txt stat {*}$lib_args
+
 # FLATTEN
 flatten -noscopeinfo
 opt_clean -purge

@@ -25,7 +25,7 @@ module result_output (
 
   // BEAT SOURCE
   // A two-entry buffer sits in front of the pins, so res_ready only reaches
-  // the output registers and not the ring of totals.
+  // the output registers and not the accumulator's totals.
   logic        sending;
   logic [4:0]  beat;            // next beat to push
   logic        push;
