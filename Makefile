@@ -175,8 +175,9 @@ sim:
 
 # CONTINUOUS INTEGRATION
 # The committed vectors must equal what the model generates now. The function checks of the sign-off command
-# and the flow to placement with its checks share no file, so they run side by side, each at THREADS; the
-# flow's own targets run one after another.
+# and the flow to placement with its checks share no file, so they run side by side, each at THREADS. The
+# flow runs to placement, and then the checks on it run side by side, since each writes only its own files:
+# one after another they took 273 s on run r25's placement (4 threads), the early sign-off 87 s of it.
 .PHONY: ci-function ci-flow
 ci:
 	python3 model/test_model.py
@@ -188,8 +189,9 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
 
 ci-flow:
-	$(MAKE) -j1 place check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck reset-xcheck-test \
-	  THREADS=$(THREADS)
+	$(MAKE) -j1 place THREADS=$(THREADS)
+	$(MAKE) -j4 --output-sync=target check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck \
+	  reset-xcheck-test THREADS=$(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -169,6 +169,10 @@ estimate_parasitics -placement
 latency_summary "legalized" [balance_sinks]
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
 latency_summary "setup repaired" [balance_sinks]
+# Hold is repaired with the clock wires estimated as routed (hold_clock_estimate_layer), and the rest of the
+# stage goes on with the tree's estimate
+set_wire_rc -clock -layer $hold_clock_estimate_layer
+estimate_parasitics -placement
 source flow/hold_report.tcl
 set hold_handle [open $report_dir/cts_hold_classes.txt w]
 report_hold_classes $hold_handle "func at FF before hold repair, endpoints within $hold_margin ps" [hold_endpoints fast $hold_margin]
@@ -176,6 +180,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 latency_summary "hold repaired" [balance_sinks]
 report_hold_classes $hold_handle "func at FF after hold repair" [hold_endpoints fast 0]
 close $hold_handle
+set_wire_rc -clock -layer $clock_estimate_layer
 detailed_placement
 optimize_mirroring
 check_placement -verbose

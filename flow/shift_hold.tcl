@@ -19,9 +19,10 @@ foreach lib [concat $fast_libs $macro_libs] {
 read_db $::env(DATABASE)
 set_dont_use $dont_use_cells
 source flow/parasitics.tcl
-# Clock wire at M5's resistance, as the tree stage estimates it. With the platform's value clk_noc read 130 to
-# 180 ps later at FF than in the tree stage, and this session added 1,481 hold buffers (run r15).
-set_wire_rc -clock -layer $clock_estimate_layer
+# Clock wires as the tree stage's hold repair estimates them (hold_clock_estimate_layer). With the platform's
+# value clk_noc read 130 to 180 ps later at FF than in the tree stage, and this session added 1,481 hold
+# buffers (run r15).
+set_wire_rc -clock -layer $hold_clock_estimate_layer
 
 # SCAN SHIFT HOLD
 # Functional mode leaves the scan inputs and every SI pin untimed, so shift is repaired in this session of its

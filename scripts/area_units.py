@@ -19,6 +19,12 @@ are read from the flat statistics (synth_stat.txt) as the difference by cell typ
 
 Usage: area_units.py --run LABEL=REPORT_DIR [--run ...] [--depth 3] [--lef-dir DIR]
 REPORT_DIR holds synth_hier_stat.txt and synth_stat.txt, and floorplan.txt once the floorplan has run.
+
+With --final LABEL=FINAL_V[,CELL_AREA] (once per run) it also gives the sign-off netlist's cells by class,
+from the instance names that the flow gives: placement buffers (place*), hold buffers (hold*), the clock
+tree (clock gates, clktree*, clkbuf*, clkleaf* and the balance's cells), port buffers, the scan_en tree,
+repair (rebuffer*, wire*, load_slew*, split*, clone*), scan flops and the synthesized logic. Fill and tap cells
+are left out, as the sign-off's cell_area_um2 leaves them; with CELL_AREA the total must agree within 0.5 um2.
 Writes reStructuredText tables to stdout.
 """
 import argparse
@@ -190,6 +196,45 @@ def floorplan_cells(path):
     return float(match.group(1))
 
 
+FINAL_CLASSES = [
+    ("placement buffers (place*)", lambda name, cell: name.startswith("place")),
+    ("hold buffers (hold*)", lambda name, cell: name.startswith("hold")),
+    ("clock gates", lambda name, cell: cell.startswith("ICG")),
+    ("clock tree buffers", lambda name, cell: re.match(r"(clk|clktree_|delaybuf_)", name) is not None),
+    ("port buffers", lambda name, cell: re.match(r"(input|output)\d", name) is not None),
+    ("scan_en and test_mode trees", lambda name, cell: name.startswith("scan_en_") or name.startswith("test_mode_")),
+    ("repair buffers and clones", lambda name, cell: re.match(r"(rebuffer|wire|load_slew|split|clone|max_length|max_cap)", name) is not None),
+    ("scan flops", lambda name, cell: cell.startswith("SDF")),
+    ("other flops and latches", lambda name, cell: re.match(r"(DFF|DHL|DLL)", cell) is not None),
+    ("ties", lambda name, cell: cell.startswith("TIE")),
+    ("synthesized logic, buffers and inverters", lambda name, cell: True),
+]
+
+
+def final_classes(path, areas):
+    counts = {name: [0, 0.0] for name, _ in FINAL_CLASSES}
+    text = open(path).read()
+    left_out = 0
+    for match in re.finditer(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|fakeram\w*)\s+(\\\S+|\S+)\s*\(", text, re.M):
+        cell, name = match.groups()
+        name = name.lstrip("\\")
+        if cell.startswith("fakeram"):
+            continue
+        if cell.startswith(("TAPCELL", "FILLER", "DECAP", "FILLCELL")):
+            left_out += 1
+            continue
+        if cell not in areas:
+            fail(f"{cell} in {path} has no LEF size")
+        for klass, test in FINAL_CLASSES:
+            if test(name, cell):
+                counts[klass][0] += 1
+                counts[klass][1] += areas[cell]
+                break
+    if not sum(c[0] for c in counts.values()):
+        fail(f"no cell instance found in {path}")
+    return counts, left_out
+
+
 def table(header, rows):
     widths = [max(len(str(r[i])) for r in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -203,6 +248,7 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--run", action="append", required=True, help="LABEL=REPORT_DIR")
+    parser.add_argument("--final", action="append", default=[], help="LABEL=FINAL_V[,CELL_AREA]")
     parser.add_argument("--depth", type=int, default=3)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
@@ -276,6 +322,34 @@ def main():
     for name in sorted((n for n in units if units[n]["cells"]), key=lambda n: -units[n]["area"]):
         rows.append([name] + [f"{units[name]['classes'].get(k, (0, 0.0))[1]:.1f}" for k in class_names])
     print(table(header, rows))
+    if args.final:
+        print_final(args.final, areas)
+
+
+def print_final(specs, areas):
+    results = []
+    for spec in specs:
+        if "=" not in spec:
+            fail(f"--final {spec}: want LABEL=FINAL_V[,CELL_AREA]")
+        label, files = spec.split("=", 1)
+        path, _, expected = files.partition(",")
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+        counts, left_out = final_classes(path, areas)
+        total = sum(c[1] for c in counts.values())
+        if expected and abs(total - float(expected)) > 0.5:
+            fail(f"{label}: classes add up to {total:.1f} um2, but cell_area_um2 is {expected}")
+        results.append((label, counts, left_out, total, expected))
+    print("\nCells and um2 by class at sign-off (final netlist, LEF areas, fill and taps left out)\n")
+    header = ["class"] + [f"{r[0]} {k}" for r in results for k in ("cells", "um2")]
+    rows = []
+    for klass, _ in FINAL_CLASSES:
+        rows.append([klass] + [v for r in results for v in (r[1][klass][0], f"{r[1][klass][1]:.1f}")])
+    rows.append(["total"] + [v for r in results for v in (sum(c[0] for c in r[1].values()), f"{r[3]:.1f}")])
+    print(table(header, rows))
+    for label, counts, left_out, total, expected in results:
+        check = f", cell_area_um2 {expected}" if expected else ""
+        print(f"\n{label}: {left_out} fill and tap cells left out; total {total:.1f} um2{check}")
 
 
 if __name__ == "__main__":

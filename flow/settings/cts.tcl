@@ -18,6 +18,13 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_estimate_layer M5
+# Hold repair in the tree stage and in the shift-mode session estimates clock wires on M7. The routed trunks
+# run on M6 and M7 under a double-width rule, and on run r24's tree the M5 estimate put the mean register
+# arrival at FF above extraction by 23 ps on clk_core, 67 ps on clk_noc and 13 ps on clk_fab; the M7
+# estimate by -0.6, 17 and 1.6 ps (M6: 5.5, 26 and 5). The derates scale with the arrival, so the M5 estimate
+# asked for hold buffers that extraction did not need: the input ports' worst paths held 22.5 ps of hold slack
+# on average at sign-off. The repair on extracted wires after routing mends any hold miss that remains.
+set hold_clock_estimate_layer M7
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 set macro_clock_pin clk
@@ -25,7 +32,11 @@ set trunk_layers {M6 M7}
 
 # REPAIR AFTER THE TREE
 set setup_margin 10
-set hold_margin 8
+# Hold margin of the tree stage's repair on estimated wires. The repair after global routing (6 ps) and the one
+# on extracted wires (4 ps) follow it. At run r24's sign-off (FF, func), 461 of the 468 input-port endpoints
+# behind hold buffers held 11 ps of hold slack or more, one BUFx2 at FF or more, and 293 of them 22 ps or
+# more, after a repair here at 8 ps; 4 ps, the margin on extracted wires, leaves the rest to the later repairs.
+set hold_margin 4
 set hold_buffer_percent 15
 set shift_hold_buffer_percent 5
 
