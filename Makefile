@@ -342,6 +342,30 @@ leakage-ss:
 	@mkdir -p $(OWNCHECK)
 	LEAK_DB=$(BUILD)/final.odb LEAK_CORNER=SS $(OPENROAD) scripts/leakage_corner.tcl 2>&1 | tee $(OWNCHECK)/leakage_ss.log
 
+# Cells and area by unit and class at synthesis, and by class at sign-off, adding up to the floorplan's cell
+# area and to the sign-off's cell_area_um2
+area-units:
+	@mkdir -p $(OWNCHECK)
+	python3 scripts/area_units.py --run this=$(BUILD)/reports \
+	  --final this=$(BUILD)/final.v,$$(python3 -c 'import json; print(json.load(open("$(SIGNOFF_DIR)/report.json"))["figures"]["cell_area_um2"])') \
+	  2>&1 | tee $(OWNCHECK)/area_units.txt
+
+# A copy of the floorplan report with 10 um2 more cell area, and a sign-off area 10 um2 off: both must stop it
+area-units-test:
+	@mkdir -p $(OWNCHECK)/tests/area_units
+	cp $(BUILD)/reports/synth_hier_stat.txt $(BUILD)/reports/synth_stat.txt $(OWNCHECK)/tests/area_units/
+	python3 tests/cases/shift_floorplan_area.py $(BUILD)/reports/floorplan.txt $(OWNCHECK)/tests/area_units/floorplan.txt 10
+	@if python3 scripts/area_units.py --run bad=$(OWNCHECK)/tests/area_units > $(OWNCHECK)/tests/area_units_floorplan.log 2>&1; then \
+	  echo "area_units passed a floorplan area 10 um2 off"; exit 1; fi
+	@grep -q "but the floorplan reports" $(OWNCHECK)/tests/area_units_floorplan.log || \
+	  { echo "area_units failed but did not name the floorplan area"; exit 1; }
+	@if python3 scripts/area_units.py --run this=$(BUILD)/reports --final this=$(BUILD)/final.v,1.0 \
+	    > $(OWNCHECK)/tests/area_units_final.log 2>&1; then echo "area_units passed a sign-off area of 1.0 um2"; exit 1; fi
+	@grep -q "but cell_area_um2 is" $(OWNCHECK)/tests/area_units_final.log || \
+	  { echo "area_units failed but did not name cell_area_um2"; exit 1; }
+	@echo "area_units failed on both planted faults as it should:"; tail -n1 $(OWNCHECK)/tests/area_units_floorplan.log \
+	  $(OWNCHECK)/tests/area_units_final.log
+
 # The first scan flop's row in a copy of the power table loses its total column, and both scripts must stop on it
 power-parts-test:
 	@mkdir -p $(OWNCHECK)/tests
@@ -387,6 +411,7 @@ own-checks:
 	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test eco-wires-test BUILD=$(BUILD) \
 	  THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
-	$(MAKE) power-parts power-parts-test gating-report leakage-ss leakage-ss-test BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) power-parts power-parts-test gating-report leakage-ss leakage-ss-test area-units area-units-test BUILD=$(BUILD) \
+	  THREADS=$(THREADS)
 
 include handoff.mk

@@ -72,3 +72,10 @@ max = 72.0
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.2
+
+# CELL AREA AT SIGN-OFF
+# Release 1.2 takes area out of release 1.1's 11,621.7 um2, so that the starting utilization comes back to 48%
+# under the frozen outline; the power goals above stay
+[[goal]]
+figure = "cell_area_um2"
+max = 11300.0
