@@ -32,14 +32,17 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
   }
 }
-set ::clock_tree_built 1
-source flow/timing.tcl
-
 # EXTRACTED WIRES
-# New cells of an earlier session have no wires yet and are timed without them
+# New cells of an earlier session have no wires yet and are timed without them. The wires are read before the
+# SDC, as the sign-off reads them, because the SDC picks each port budget's reference register, the one nearest
+# the mean clock arrival, on the wires it sees then. Read after the SDC on run r25, the reference of clk_fab was
+# a register 5.5 ps from the mean at FF, where the sign-off took one at the mean; the ECO left ahb_htrans[1]
+# at +5.0 ps of hold, and the sign-off read -0.4 ps.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+set ::clock_tree_built 1
+source flow/timing.tcl
 proc slack_line {label} {
   return [format "%s %s: setup %.1f ps at SS, hold %.1f ps at FF" $::mode $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -280,11 +280,12 @@ write_db $build_dir/route_eco.odb
 set ::env(DATABASE) $build_dir/route_eco.odb
 set ::env(SPEF) $build_dir/route_eco.spef
 exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-set ::clock_tree_built 1
-source flow/timing.tcl
+# The wires are read before the SDC, as in the repair sessions
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route_eco.spef
 }
+set ::clock_tree_built 1
+source flow/timing.tcl
 set handle [open $report_dir/eco_timing.txt w]
 puts $handle [format "func after the ECO: setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
