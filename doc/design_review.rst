@@ -410,3 +410,77 @@ The open clock findings stand as follows after these changes.
   is unchanged.
 - C8 is closed for the SRAM gates, whose enable timing the specification
   budgets (Power), and stays open for the cloned register gates.
+
+Release 1.2 changes
+-------------------
+
+Release 1.2 takes area out of the block, at its causes, so that the
+starting utilization comes back to 48% under the frozen outline. Each row
+is a case found while the changes were worked through, with what covers it
+(the area record of release 1.2 and the record of runs r25 and r26 give
+the figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - Every adder took the Kogge-Stone carry map, whatever its path's
+       slack: 9,633.5 um2 synthesized and a starting utilization of 0.488
+       in release 1.1, against 48% within 0.005.
+     - The Sklansky map for every adder: Kogge-Stone's carry depth with
+       about half the prefix cells. Trials: Brent-Kung everywhere 9,217.3
+       um2 with carry chains about twice as deep; Kogge-Stone kept in the
+       three units whose paths set setup 9,496.6 um2 (0.485 by computation,
+       at the tolerance's edge); Sklansky 9,237.6 um2 (0.480).
+     - own check of the starting utilization (0.480 on run r26); sign-off
+       ``slack`` (setup +21.5 ps) and ``equiv``
+   * - A2
+     - medium
+     - The Sklansky map raises the fanout of the last prefix levels; after
+       global placement the interpolator's gradient path was -282 ps
+       (release 1.1: -234 ps), and placed setup -30.8 ps (1.1: -7.0 ps).
+     - None in the structure: the repair after the tree closed it (+13.3
+       ps). Setup at sign-off fell from +30.0 to +21.5 ps.
+     - sign-off ``slack``; listed as a weakness in the record
+   * - A3
+     - medium
+     - Hold repair in the tree stage estimated clock wires on M5, 13 to 67
+       ps later at FF than the routed trunks on M6 and M7 under a
+       double-width rule, and at 8 ps of margin; on release 1.1's hand-off
+       461 of 468 input-port endpoints behind hold buffers held 11 ps of
+       hold slack or more.
+     - That repair, in the tree stage and the shift session, estimates
+       clock wires on M7 and keeps 4 ps; the repairs on global routes and
+       on extracted wires follow unchanged. Hold buffers 2,576 to 2,163.
+     - hold class reports of every stage; sign-off ``slack`` (hold +4.1 ps)
+   * - A4
+     - high
+     - The ECO sessions read the SDC before the extracted wires, so the
+       port budgets' reference register was chosen on other wires than the
+       sign-off's: run r25's sign-off failed hold by 0.41 ps at FF on
+       ``ahb_htrans[1]``, where its ECO read +5.0 ps.
+     - The ECO sessions read the wires first, as the sign-off does; a FF
+       session then read -0.41 ps on r25, the sign-off's figure (commit
+       b832d94).
+     - sign-off ``slack`` on run r26 (passed)
+   * - A5
+     - low
+     - The flow's content stamps hash their inputs by path name; a
+       ``make`` with ``BUILD`` spelt as an absolute path ran every stage
+       again into r26's build folder after its sign-off.
+     - None yet; the sign-off's inputs were not touched (record of r25
+       and r26). Listed open.
+     - none
+
+The placer's buffering (item 3 of the job) was read and kept: the paths
+that its worst slack comes from are the function's own (valid and ready
+chains into wide register enables, and the arithmetic), and placement
+without its kept buffering ended at -309.5 ps with 3,087 failing
+endpoints (trial p1).

@@ -5,8 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r24, a ``make signoff`` from a clean checkout whose
-build is release 1.1's (signed off by the release run on it), whose
+are those of run r26, a ``make signoff`` from a clean checkout whose
+build is release 1.2's (signed off by the release run on it), whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -53,39 +53,40 @@ the Liberty views assume there, to the rising clock pin of every register
 and SRAM. Each sink is taken midway between its early and late arrival, on
 the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
-9.2 to 14.9 ps later at SS in run r24 (r15: 8.6 to 14.6), because it includes the ``BUFx2_ASAP7_75t_R``
-driver of the SDC and leaves the SRAMs out.
-The README's insertion (242.3 to 306.9 ps at SS for run r24), which
+later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
+and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again for
+r26). The README's insertion (250.7 to 312.8 ps at SS for run r26), which
 judges the specification's 350 ps limit, is the project's figures script:
 each sink's late arrival, with that driver at the port and the
 constraints' 5% late derate. Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.0 (run r15) gave
-232.9/266.6/285.2 ps at SS here (min/mean/max) and 246.9 to 299.2 ps in
-the figures script.
+here, which match the Liberty views. Release 1.1 (run r24) gave
+228.4/270.0/292.9 ps at SS here (min/mean/max) and 242.3 to 306.9 ps in
+the figures script; release 1.0 (run r15) 232.9/266.6/285.2 ps and 246.9
+to 299.2 ps.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    228.4/270.0/292.9  r24        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    146.7/172.2/191.9  r24        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     151.2/166.1/184.5  r24        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     89.9/100.4/112.3   r24        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     167.5/175.5/184.1  r24        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     117.8/124.8/132.1  r24        hand-off, OpenSTA
-port registers from their mean at SS      core 15.6,         r24        sign-off ``clocks``
-                                          fab 18.5, noc 8.7
-``fill_`` registers from their own mean   13.1               r24        figures script
+clk_core insertion at SS, min/mean/max    236.7/271.4/298.9  r26        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    150.1/172.5/188.2  r26        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     149.7/162.5/187.1  r26        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     89.2/98.4/115.5    r26        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     165.9/173.9/181.3  r26        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     116.4/123.4/129.7  r26        hand-off, OpenSTA
+port registers from their mean at SS      core 27.5,         r26        sign-off ``clocks``
+                                          fab 24.6, noc 7.9
+``fill_`` registers from their own mean   23.4               r26        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +30.0              r24        sign-off
-hold slack, func / shift                  +3.8 / +3.4        r24        sign-off
-power at the workload (estimate)          63.0 mW, SRAMs     r24        sign-off ``power``
+setup slack at SS, func                   +21.5              r26        sign-off
+hold slack, worst mode and corner         +4.1               r26        sign-off
+power at the workload (estimate)          62.4 mW, SRAMs     r26        sign-off ``power``
                                           41.2 mW
-static IR drop, VDD (estimate)            0.95% (6.6 mV)     r24        sign-off ``ir``
-static IR drop, VSS (estimate)            0.55% (3.9 mV)     r24        sign-off ``ir``
-chip share of the 3% at the pins, VDD     2.05% (14.4 mV)    r24        3% less the block's
-chip share of the 3% at the pins, VSS     2.45% (17.1 mV)    r24        3% less the block's
-scan chains, flops per chain              core 340 to 341,   r24        flow scan report
+static IR drop, VDD (estimate)            1.07% (7.5 mV)     r26        sign-off ``ir``
+static IR drop, VSS (estimate)            0.52% (3.6 mV)     r26        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.93% (13.5 mV)    r26        3% less the block's
+chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r26        3% less the block's
+scan chains, flops per chain              core 340 to 341,   r26        scan shift on the final database
                                           fab 274 to 275,
                                           noc 292
 ========================================= ================== ========== =====================
@@ -232,13 +233,11 @@ being handed off, and fails on any difference.
 Open items
 ----------
 
-None for integration. Release 1.1 (run r24 and the release run on its
-build) gave SIGNOFF PASS, and every own check but one passed on r24's
-final database, the rules check included: all 331 clock-trunk nets lie on
-M6 and M7 outside their pin windows (4,214 um on M6 and 3,570 um on M7),
-and no shape stands on or within spacing of a kept track
-(``reports/check_rules.txt``). The one miss, the starting utilization of
-the floorplan (0.488 against 0.48 within 0.005), does not touch
-integration: the outline is the frozen one. The project's pending list
-keeps it and the argument about four surviving mutants of the sign-off's
-mutant run.
+None for integration. Release 1.2 (run r26 and the release run on its
+build) gave SIGNOFF PASS, and every own check passed on r26's final
+database, the rules check included: all 356 clock-trunk nets lie on M6 and
+M7 outside their pin windows (3,974 um on M6 and 3,544 um on M7), and no
+shape stands on or within spacing of a kept track. The starting
+utilization is 0.480, within 0.48 +/- 0.005, under the frozen outline. The
+project's pending list keeps the argument about four surviving mutants of
+the sign-off's mutant run.

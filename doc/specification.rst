@@ -268,7 +268,8 @@ same trunk wire. Release 1.1 holds the totals in seven blocks, each behind
 a gate of its own (see Accumulator), and gives each SRAM a gate (see
 Power): the placement of run r24, release 1.1's build, counts 120 gates
 over all clocks, 10 of them for the SRAMs, and makes 911 clones (the
-candidate run r19: 897).
+candidate run r19: 897). Release 1.2 (run r26) has the same 120 gates and
+1,012 gate cells at sign-off (1.1: 1,031).
 
 Leaf level
 ~~~~~~~~~~
@@ -392,6 +393,21 @@ At FF the same tree takes about 0.65 of its SS delays (run r15, extracted:
 149.3 to 183.0 ps, skew 33.6 ps). Skew there only
 matters for hold, which the flow repairs at FF with the tree in place.
 
+Hold repair in the tree stage and in the shift-mode session estimates the
+clock wires on M7 (release 1.2), not on M5 as the tree is built and
+balanced. On release 1.1's tree the M5 estimate put the mean register
+arrival at FF above the extracted one by 23 ps on ``clk_core``, 67 ps on
+``clk_noc`` and 13 ps on ``clk_fab``, and the M7 estimate by -0.6, 17 and
+1.6 ps; since the derates scale with the arrival, the M5 estimate asked
+for hold buffers that the routed block did not need (461 of 468
+input-port endpoints behind hold buffers held 11 ps or more of hold slack
+on release 1.1's hand-off). That repair now keeps 4 ps of margin, not 8;
+the repairs after global routing (6 ps) and on extracted wires (4 ps)
+follow it. The ECO sessions read the extracted wires before the SDC, as
+the sign-off does, so that the port budgets count from the sign-off's
+reference register (run r25 failed hold by 0.4 ps at FF where the ECO
+had read +5.0 ps). Run r26 holds 2,163 hold buffers (release 1.1: 2,576).
+
 The unshared part of the tree between two sinks starts at the centre for
 sinks in different bands (about 200 ps at SS) and at a split or tap buffer
 for sinks in one band. The 5% OCV of the sign-off is applied by the timing
@@ -415,7 +431,9 @@ at the clock pin, 1.345 pJ an edge. A macro clocked on every edge costs
 Release 1.1 has a power goal of 72.0 mW at the workload and 22.2 mW
 outside the SRAMs (``power_mw - macro_power_mw``). Run r24, release 1.1's
 build, gives 63.02 mW and 21.83 mW, with 2.90 mW at the SRAM clock pins
-(the power record of release 1.1 gives every part).
+(the power record of release 1.1 gives every part). Release 1.2 keeps both
+goals and adds one of 11,300 um2 of cell area; run r26, its build, gives
+62.44 mW and 21.25 mW (the area record of release 1.2 gives every part).
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -454,7 +472,9 @@ the worst setup slack through an SRAM gate's enable was +284.3 ps at SS
 (bank 1) and the worst hold slack +105.9 ps at FF (bank 4), on the
 hand-off (``scripts/gate_enable_slack.tcl``); the worst hold to an SRAM
 pin was +3.8 ps (release 1.0: +4.4 ps). The candidate run r19 read
-+207.3 ps, +89.8 ps and +3.9 ps.
++207.3 ps, +89.8 ps and +3.9 ps. Run r26, release 1.2's build, reads
++154.0 ps at SS (bank 1) and +101.5 ps at FF (DIR1), and +4.5 ps of hold
+to an SRAM pin (DIR1's write data).
 
 The Liberty charges the clock pin's energy on every edge, selected or not.
 A real macro's unselected cycle costs less than an access, so the saving
@@ -477,6 +497,8 @@ Each totals block gate has a duty of 0.127, against 0.876 for the single
 totals gate of release 1.0. The point pipeline at one point every seven
 cycles was not gated further in release 1.1; the ungated registers are
 1,194 in 196 groups (r19: 195), 1.99 mW, 1.21 mW of it in the NoC stages.
+Run r26, release 1.2's build, gives the same shares (94.7%, 90.4% and
+none).
 
 Budgets
 -------
@@ -583,6 +605,19 @@ report (67,387 in the sign-off's count), with 18,233 in the accumulator
 286 in each bank read and 703 in the directory walk (SRAM gate enables).
 Other units have moved since run r07 too; ``reports/synth_units.txt`` of
 each run gives them all.
+
+Release 1.2 changes no unit. Its reason is the starting utilization, 0.488
+in release 1.1 against 48%, read from ``scripts/area_units.py`` (cells and
+area by unit and by cell class, adding up to the floorplan's cell area):
+Kogge-Stone adders took about 390 um2 more than Sklansky ones, in the
+accumulator, the residual and Jacobian, the pose transform and the
+interpolator. Adders therefore take the Sklansky carry map, which keeps
+Kogge-Stone's carry depth with about half its prefix cells. Run r26,
+release 1.2's build, synthesizes 63,741 cells and 9,237.6 um2 (1.1:
+67,387 and 9,633.5), 10,055.5 um2 at the floorplan (1.1: 10,451.4), a
+starting utilization of 0.480, and 73,624 cells and 11,171.4 um2 at
+sign-off (1.1: 77,810 and 11,621.7). The area record of release 1.2 gives
+every unit and class. The RTL did not change for it, except one comment.
 
 From synthesis on, the flow adds 19,476 cells. Run r07 measured the steps
 below in its databases. Tap cells (6,890) and the macros are not counted.

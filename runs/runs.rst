@@ -33,6 +33,8 @@ r19    sign-off       6b815b9   78,639       +43.9      0          +2.0    0    
 r20    sign-off       f2fa1ea   76,521       +38.9      0          +4.4    0         0         47,703    4,160
 r21    trunk stage    cec3541   77,756       +5.0 grt   0          +2.5    0         n/a       47,703    2,478
 r24    release        a38c39e   77,810       +30.0      0          +3.4    0         0         47,703    2,576
+r25    sign-off       9fed13d   74,247       +27.1      0          -0.4    0         0         47,703    2,775
+r26    release        b832d94   73,624       +21.5      0          +4.1    0         0         47,703    2,163
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -42,14 +44,15 @@ the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, `
 ``r03_timing_rtl.rst``, ``r04_placed_timing.rst``, ``r05_clock_tree_global_route.rst``,
 ``r06_first_route_signoff.rst``, ``r07_routed_block.rst``, ``r08_designed_clock_tree.rst``,
 ``r09_routed_block.rst``, ``r10_scan_enable_tree.rst``, ``r11_routed_block.rst``, ``r14_trunk_stage.rst`` (r12
-and r14), ``r15_release.rst``, ``r19_release_candidate.rst`` (r16 to r20), ``r24_release.rst`` (r21 to r24) and
-``power_1_1.rst`` (release 1.0 against release 1.1). Hold buffers count every
+and r14), ``r15_release.rst``, ``r19_release_candidate.rst`` (r16 to r20), ``r24_release.rst`` (r21 to r24),
+``power_1_1.rst`` (release 1.0 against release 1.1), ``r26_release.rst`` (r25 and r26) and ``area_1_2.rst``
+(release 1.1 against release 1.2). Hold buffers count every
 buffer that hold repair left in the database. Run r10's figures come from a sign-off started by hand on its
 build after the hand-off had stopped ``make``, and r11 is the first clean-checkout ``make signoff``. The
-layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r24. Run r12
+layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r26. Run r12
 ended in its ECO stage when the machine was replaced; its DRC column is the detailed route's.
-``signoff.csv`` holds the main figures of run r24's sign-off, as written by ``signoff run --record`` on
-r24's build (before release 1.1 it held run r11's), and the sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` holds the main figures of run r26's sign-off, as written by ``signoff run --record`` on
+r26's build (release 1.1 held run r24's, release 1.0 run r11's), and the sign-off's ``record`` check compares later runs with it.
 Runs r16 and r17 stopped at global route by design, to judge the power changes there; their hold buffers are
 those after the shift-mode stage. Run r18's figures are its global route's ("grt"); it stopped in the hand-off.
 Run r19 failed the sign-off's RTL comparison only, and r20 rebuilt release 1.0 from its commit with r15's
@@ -57,3 +60,6 @@ figures. Run r21, the build of commit cec3541, died in detailed routing when its
 its global route's ("grt"), and its hold buffers those after the shift-mode stage. Runs r22 and r23 were stopped
 before they gave figures (``r24_release.rst``). Run r24 is release 1.1: ``make signoff`` of a38c39e, then the
 release run on its build from commit 7239ee4.
+Run r25 built the synthesis change alone and failed hold by 0.41 ps at sign-off (``r26_release.rst``). Run r26 is
+release 1.2: ``make signoff`` from a clean clone made at e9044f5 and moved to b832d94 before its ECO stage, then the
+release run on its build. Its hold buffers are counted at sign-off by instance name.
