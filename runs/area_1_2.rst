@@ -207,15 +207,15 @@ From the flow's class reports (``cts_hold_classes.txt``,
 database by the endpoint that its chain ends on; the global-route repair
 has no class report, and its count is from ``logs/route.log``.
 
-====================== ======== ======== ======== ======== ======== ========
-Class                  1.1 tree 1.1 shift 1.1 final 1.2 tree 1.2 shift 1.2 final
-====================== ======== ======== ======== ======== ======== ========
-SRAM inputs            92       92       93       47       47       56
-scan SI                358      372      377      139      147      237
-input ports            1,618    1,660    1,687    1,438    1,486    1,532
-register to register   348      354      419      247      253      338
-total                  2,416    2,478    2,576    1,871    1,933    2,163
-====================== ======== ======== ======== ======== ======== ========
+====================== ========= ========= ========= ========= ========= =========
+Class                  1.1 tree  1.1 shift 1.1 final 1.2 tree  1.2 shift 1.2 final
+====================== ========= ========= ========= ========= ========= =========
+SRAM inputs            92        92        93        47        47        56
+scan SI                358       372       377       139       147       237
+input ports            1,618     1,660     1,687     1,438     1,486     1,532
+register to register   348       354       419       247       253       338
+total                  2,416     2,478     2,576     1,871     1,933     2,163
+====================== ========= ========= ========= ========= ========= =========
 
 The global-route repair added 44 in 1.1 and 194 in 1.2, and the repair on
 extracted wires 54 and 36: the tree stage now repairs at 4 ps on clock
