@@ -272,8 +272,9 @@ CI
 A dry run of ``.ci/run`` on a clean clone of b832d94 with an empty HOME
 passed in 1,322 s (22 min 2 s; placement 920 s), while run r26's ECO,
 hand-off and sign-off shared the machine; release 1.1's dry run took 1,670
-s alone (placement 1,059 s). No dry run alone on the machine was made
-for 1.2.
+s alone (placement 1,059 s). A dry run of commit 523bad5 (release 1.2
+with its records) on a clean clone with an empty HOME, alone on the
+machine, passed in 1,121 s (18 min 41 s; placement 808 s).
 
 Still open after the release
 ----------------------------

@@ -201,8 +201,9 @@ machine, in 1,670 s (placement of the 1.1 netlist 1,059 s). Release 1.2
 runs the seven checks after placement side by side (273 s one after
 another, 101 s side by side on run r25's placement) and places a smaller
 netlist: a dry run of commit b832d94 passed in 1,322 s (placement 920 s)
-while run r26's ECO and sign-off shared the machine. No 1.2 dry run was
-made alone on the machine.
+while run r26's ECO and sign-off shared the machine, and one of commit
+523bad5 (release 1.2 with its records), alone on the machine, in 1,121 s
+(18 min 41 s; placement 808 s).
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
