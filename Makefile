@@ -25,11 +25,12 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 all: place
 
 # STAGE INPUTS
-# A stage reruns when the content of one of its inputs changes, never for a newer date alone
+# A stage reruns when the content of one of its inputs changes, never for a newer date alone. The stamp holds
+# the inputs' digests without their paths, so BUILD spelt another way (absolute, through a link) reruns nothing.
 synth_inputs := flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl $(RTL_FILES)
 floorplan_inputs := flow/floorplan.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/floorplan.tcl $(BUILD)/synth.v
 pdn_inputs := flow/pdn.tcl $(COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl $(BUILD)/floorplan.odb
-place_inputs := flow/place.tcl flow/clock_leaves.tcl flow/clock_clusters.tcl flow/fanout_tree.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
+place_inputs := flow/place.tcl flow/spares.tcl flow/spare_sites.py flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_clusters.tcl flow/fanout_tree.tcl flow/scan.tcl flow/timing.tcl flow/endpoints.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl \
   $(SETTINGS)/place.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/pdn.odb
 cts_inputs := flow/cts.tcl flow/clock_tree.tcl flow/clock_clusters.tcl flow/clock_levels.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/hold_report.tcl flow/timing.tcl flow/report.tcl $(COMMON) $(SETTINGS)/scan.tcl $(SETTINGS)/place.tcl \
   $(SETTINGS)/cts.tcl $(SDC_FILES) $(SCAN_PACKAGE) $(BUILD)/place.odb
@@ -44,7 +45,7 @@ gds_inputs := $(SETTINGS)/common.tcl $(SETTINGS)/finish.tcl $(BUILD)/final.def
 
 define content_stamp
 	@mkdir -p $(@D) $(LOGS)
-	@sha256sum $(1) | sha256sum > $@.new
+	@sha256sum $(1) | cut -d' ' -f1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -191,7 +192,7 @@ ci-function:
 ci-flow:
 	$(MAKE) -j1 place THREADS=$(THREADS)
 	$(MAKE) -j4 --output-sync=target check-floorplan check-floorplan-test early scan-shift scan-shift-test reset-xcheck \
-	  reset-xcheck-test THREADS=$(THREADS)
+	  reset-xcheck-test check-spares check-spares-test stamp-spelling-test SPARE_DB=$(BUILD)/place.odb THREADS=$(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -292,6 +293,47 @@ check-crossings-test:
 	  echo "check_crossings failed but did not name the planted crossing alone, see $(OWNCHECK)/tests/crossing_shape.log"; exit 1; \
 	fi
 	@echo "check_crossings failed on the planted obstruction as it should:"; grep "^FAIL" $(OWNCHECK)/tests/crossing_shape.log
+
+# SPARE CELLS
+# Each gate type of the mix within 30 um of every standard cell, and a spare flop of its own clock within 60 um
+# of every register, with the list of spares
+SPARE_DB ?= $(BUILD)/final.odb
+.PHONY: check-spares check-spares-test stamp-spelling-test
+check-spares:
+	@mkdir -p $(OWNCHECK)
+	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(OWNCHECK)/spare_list.txt $(OPENROAD) -python scripts/check_spares.py 2>&1 | \
+	  tee $(OWNCHECK)/check_spares.log
+
+# The spare group nearest the core centre is taken out of a copy of the database
+check-spares-test:
+	@mkdir -p $(OWNCHECK)/tests
+	SPARE_DB=$(SPARE_DB) SPARE_BROKEN_DB=$(OWNCHECK)/tests/spare_group_removed.odb $(OPENROAD) -python \
+	  tests/cases/remove_spare_group.py > $(OWNCHECK)/tests/remove_spare_group.log 2>&1
+	@if SPARE_DB=$(OWNCHECK)/tests/spare_group_removed.odb $(OPENROAD) -python scripts/check_spares.py \
+	    > $(OWNCHECK)/tests/spare_group_removed.log 2>&1; then \
+	  echo "check_spares passed the database without a spare group"; exit 1; fi
+	@if ! grep -q "^FAIL [0-9]* of [0-9]* standard cells have no spare" $(OWNCHECK)/tests/spare_group_removed.log; then \
+	  echo "check_spares failed but not on the distance, see $(OWNCHECK)/tests/spare_group_removed.log"; exit 1; fi
+	@echo "check_spares failed on the removed group as it should:"; cat $(OWNCHECK)/tests/remove_spare_group.log; \
+	  grep "^FAIL" $(OWNCHECK)/tests/spare_group_removed.log
+
+# STAGE STAMPS
+# The same target with BUILD spelt several ways reruns no stage, on this build and on a copy of its first two
+# stages in another folder. The copy's floorplan stamp is then spoilt, and the floorplan must run again.
+STAMP_TARGET ?= place
+stamp-spelling-test:
+	@rm -rf $(OWNCHECK)/tests/stamps $(OWNCHECK)/tests/stamp_build
+	@mkdir -p $(OWNCHECK)/tests/stamps $(OWNCHECK)/tests/stamp_build
+	THREADS=$(THREADS) scripts/stamp_reruns.sh $(STAMP_TARGET) $(BUILD) $(OWNCHECK)/tests/stamps/build
+	cp -p $(BUILD)/synth.stamp $(BUILD)/synth.v $(BUILD)/floorplan.stamp $(BUILD)/floorplan.odb $(OWNCHECK)/tests/stamp_build/
+	THREADS=$(THREADS) scripts/stamp_reruns.sh floorplan $(OWNCHECK)/tests/stamp_build $(OWNCHECK)/tests/stamps/copy
+	@echo planted > $(OWNCHECK)/tests/stamp_build/floorplan.stamp
+	@if THREADS=$(THREADS) scripts/stamp_reruns.sh floorplan $(OWNCHECK)/tests/stamp_build $(OWNCHECK)/tests/stamps/planted \
+	    > $(OWNCHECK)/tests/stamps/planted.log 2>&1; then \
+	  echo "stamp_reruns passed a spoilt floorplan stamp"; exit 1; fi
+	@if ! grep -q "^FAIL stage outputs rewritten: .*floorplan.odb" $(OWNCHECK)/tests/stamps/planted.log; then \
+	  echo "stamp_reruns failed but not on the floorplan, see $(OWNCHECK)/tests/stamps/planted.log"; exit 1; fi
+	@echo "stamp_reruns failed on the spoilt stamp as it should:"; grep "^FAIL" $(OWNCHECK)/tests/stamps/planted.log
 
 # The ECO route's guard on nets without wire and its guides by hand, on five nets of the routed database that
 # lose their wires and guides in memory
@@ -408,8 +450,8 @@ signoff:
 
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-test check-rules check-rules-test check-figures check-figures-test \
-	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test eco-wires-test BUILD=$(BUILD) \
-	  THREADS=$(THREADS)
+	  check-crossings check-crossings-test reset-xcheck reset-xcheck-test scan-shift-test handoff-test eco-wires-test \
+	  check-spares check-spares-test BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) scan-shift BUILD=$(BUILD) THREADS=$(THREADS) SCAN_DB=$(BUILD)/final.odb
 	$(MAKE) power-parts power-parts-test gating-report leakage-ss leakage-ss-test area-units area-units-test BUILD=$(BUILD) \
 	  THREADS=$(THREADS)

@@ -38,6 +38,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 write_db $build_dir/place_global.odb
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # CLOCK LEAVES
 source flow/clock_leaves.tcl
 
@@ -57,6 +60,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+tie_spares
 estimate_parasitics -placement
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 write_db $build_dir/place_repair.odb

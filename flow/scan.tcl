@@ -13,40 +13,7 @@ foreach {domain clock} {CORE clk_core FAB clk_fab NOC clk_noc} {
   dict set chain_counts $clock $count
 }
 
-# CLOCK DOMAIN OF EACH SCAN FLOP
-# Walk back from the clock pin through clock gates, buffers and inverters to the clock port
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inputs {}
-    foreach term [[$driver getInst] getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        lappend inputs $term
-      }
-    }
-    set clock_input [[$driver getInst] findITerm CLK]
-    if {$clock_input ne "NULL"} {
-      set iterm $clock_input
-    } elseif {[llength $inputs] == 1} {
-      set iterm [lindex $inputs 0]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source flow/clock_root.tcl
 
 set scan_masters [lsort -unique [dict values $scan_flop_swap]]
 set domain_flops [dict create clk_core {} clk_fab {} clk_noc {}]

@@ -197,6 +197,7 @@ def floorplan_cells(path):
 
 
 FINAL_CLASSES = [
+    ("spare gates, flops and ties (spare_*)", lambda name, cell: name.startswith("spare_")),
     ("placement buffers (place*)", lambda name, cell: name.startswith("place")),
     ("hold buffers (hold*)", lambda name, cell: name.startswith("hold")),
     ("clock gates", lambda name, cell: cell.startswith("ICG")),

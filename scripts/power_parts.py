@@ -38,6 +38,7 @@ HOLD_NAME = re.compile(r"hold")
 #   hold_buffers    buffers named hold*, which the hold repair inserts
 #   logic           combinational cells and inverters, clock-load inverters and tie cells among them
 #   logic_leakage   leakage of every cell that is no macro, already counted in the rows above
+#   spares          spare gates, flops and their tie cells (spare_*), whose flops take the clock
 #   physical        fill and tap cells, which must carry no power
 PARTS = [
     ("sram_fixed", "SRAM fixed power"),
@@ -51,6 +52,7 @@ PARTS = [
     ("hold_buffers", "Hold buffers"),
     ("logic", "Other logic and inverters"),
     ("logic_leakage", "Of which logic leakage"),
+    ("spares", "Spare gates, flops and ties"),
     ("physical", "Fill and tap cells"),
 ]
 SHOWN_WHEN_ZERO = {"sram_fixed", "sram_internal", "sram_pins", "flops", "clock_tree", "clock_gates",
@@ -271,6 +273,8 @@ def macro_power(limits_path):
 def part_of(name, cell, macro_mw, tree):
     if cell in macro_mw or cell.startswith("fakeram"):
         return "sram"
+    if name.startswith("spare_"):
+        return "spares"
     if SEQUENTIAL.match(cell):
         return "flops"
     if CLOCK_GATE.match(cell):

@@ -23,3 +23,30 @@ set test_tree_upper_buffer BUFx12f_ASAP7_75t_R
 set test_tree_upper_fanout 8
 set test_tree_max_hop 40.0
 set test_tree_root_buffer BUFx16f_ASAP7_75t_R
+
+# SPARE CELLS
+# Gates for control fixes of two to four inputs, with inverters, a buffer and an XOR, one strip a group. An XNOR is
+# the XOR and a spare inverter.
+# The planning radii stay 6 and 10 um under the limits of 30 and 60 um that the spare check holds the final
+# database to, for the strip's half width, the sample step, legalization and later moves.
+set spare_gates {
+  INVx2_ASAP7_75t_L     2
+  BUFx2_ASAP7_75t_L     1
+  NAND2xp5_ASAP7_75t_L  1
+  NOR2xp33_ASAP7_75t_L  1
+  NAND3xp33_ASAP7_75t_L 1
+  NOR3xp33_ASAP7_75t_L  1
+  NAND4xp25_ASAP7_75t_L 1
+  AOI21xp5_ASAP7_75t_L  1
+  OAI21xp5_ASAP7_75t_L  1
+  AOI22xp5_ASAP7_75t_L  1
+  OAI22xp5_ASAP7_75t_L  1
+  XOR2xp5_ASAP7_75t_L   1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flop_clocks {clk_core clk_fab clk_noc}
+set spare_gate_radius 24.0
+set spare_flop_radius 50.0
+set spare_gate_limit 30.0
+set spare_flop_limit 60.0
+set spare_sample_step 1.0
