@@ -298,11 +298,16 @@ check-crossings-test:
 # Each gate type of the mix within 30 um of every standard cell, and a spare flop of its own clock within 60 um
 # of every register, with the list of spares
 SPARE_DB ?= $(BUILD)/final.odb
-.PHONY: check-spares check-spares-test stamp-spelling-test
+.PHONY: check-spares check-spares-test spare-list stamp-spelling-test
 check-spares:
 	@mkdir -p $(OWNCHECK)
 	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(OWNCHECK)/spare_list.txt $(OPENROAD) -python scripts/check_spares.py 2>&1 | \
 	  tee $(OWNCHECK)/check_spares.log
+
+# The hand-off's list of spares, from a final database: SPARE_LABEL names its run
+spare-list:
+	SPARE_DB=$(BUILD)/final.odb SPARE_LIST=doc/spare_list.txt SPARE_LABEL="$(SPARE_LABEL)" $(OPENROAD) -python \
+	  scripts/check_spares.py
 
 # The spare group nearest the core centre is taken out of a copy of the database
 check-spares-test:
@@ -457,3 +462,4 @@ own-checks:
 	  THREADS=$(THREADS)
 
 include handoff.mk
+include eco.mk

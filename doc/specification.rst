@@ -662,3 +662,103 @@ Vt
 
 Flops and clock buffers are LVT. RVT and SLVT serve for repair, with SLVT at
 most 35% of the cells.
+
+ECO provision
+-------------
+
+A logic fix found after the base masks are made must be carried by the
+metal layers alone. Release 1.3 therefore holds spare cells in its base
+layers, and a scripted stage builds a functional change from them.
+
+Spare mix
+~~~~~~~~~
+
+The fixes that this block's logic would need lie in the valid/ready chains,
+the MAC sequencer, the resolve and walk control, the registers and the
+crossings' control: an extra term in an enable or a ready, a condition on a
+counter, a sticky flag. Each takes a few gates of two to four inputs, an
+inverter or two, now and then a parity, and often a flop. A gate group
+holds:
+
+=============== ======= ================================================
+Cell (LVT)      Count   Serves
+=============== ======= ================================================
+``INVx2``       2       polarity, and an XNOR with the XOR
+``BUFx2``       1       a long wire, or a hold fix
+``NAND2xp5``    1       two-input terms
+``NOR2xp33``    1       two-input terms
+``NAND3xp33``   1       three-input terms and state decodes
+``NOR3xp33``    1       three-input terms and state decodes
+``NAND4xp25``   1       four-input decodes
+``AOI21xp5``    1       an enable with a set or clear term
+``OAI21xp5``    1       an enable with a set or clear term
+``AOI22xp5``    1       a two-way select
+``OAI22xp5``    1       a two-way select
+``XOR2xp5``     1       compares and counter bits
+=============== ======= ================================================
+
+The small drives keep a group near 1 um2, and LVT matches the flops and most
+of the logic that a fix joins. A spare flop is an ``SDFHx1``, the design's
+own scan flop.
+
+Spread
+~~~~~~
+
+Every standard cell must have each gate type of the mix within 30 um
+(Manhattan, centre to centre), and every register a spare flop of its own
+clock within 60 um. Placement inserts the spares once, after global
+placement, so that they go through repair, the clock tree, routing, fill
+and sign-off like every other cell. The gate groups cover the rows with
+Manhattan circles of 24 um: a checkerboard lattice of that pitch tiles the
+plane with such circles, each point moves to the nearest row position, a
+row position left bare gets a group of its own, and groups whose rows other
+groups also reach are dropped. Each group stands as one strip of gates. The
+spare flops cover each domain's registers the same way, with circles of
+50 um centred on registers of the domain. The margins under the limits take
+the strip's half width, the sampling of the rows, legalization and the
+later repairs.
+
+A spare gate has every input on its group's tie-low cell and its output
+open, and is dont_touch, so no repair removes or resizes it. A spare flop has
+D tied low, its clock on its domain's ungated clock, SE on ``scan_en``, and SI
+and QN in a chain of its domain, so a flop taken into use has already been
+tested. Spare flops are left free to change, because the tree builder stops
+on a dont_touch register.
+
+The spare check measures both distances on a database and lists the spares.
+It runs in CI on the placement and among the own checks on the final
+database.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+An ECO starts from the released base, which it finds by content: the base's
+database, DEF and netlist must match the digests recorded with the release
+(``eco/base.sha256``), and a missing base is built again from the commit
+that ``eco/base_commit`` names, in a work tree of its own, never from the
+working tree's RTL. The change lives in a folder under ``eco/`` with its RTL
+patch, its own bench and its sign-off configuration, and the design's RTL
+does not take it. ``make metal-eco`` then:
+
+- applies the patch to a copy of the RTL and synthesizes it with the flow's
+  own script; that netlist is what the sign-off proves the patch against;
+- finds the changed registers by simulating both netlists with register
+  outputs, inputs and SRAM outputs as free inputs, and takes each changed
+  register's fan-in cone from the new netlist, cut where a net equals one of
+  the base;
+- maps the cone onto the spare gate types, and new registers onto spare
+  flops, and checks the patched base against the new netlist by simulation;
+- connects the nearest free spares (a new register among its own unit's
+  registers), and adds, moves or resizes no cell;
+- routes the touched nets alone, on M2 to M6, in a scratch session that
+  holds every other net's wires as obstacles, so that the power grid, the
+  clock trunks and the other nets keep their wires, and reports each metal
+  and via layer whose wires changed, since each is a mask; a held net that
+  the router marks against a touched one is routed again with it;
+- times the patch at SS and FF in every mode, mends hold with spare buffers,
+  and stops where a fix would need a base-layer change.
+
+``make metal-eco-signoff`` runs the sign-off on the change's configuration,
+whose ``[frozen]`` table starts at the base database and keeps the base
+layers, placement, clock tree, ports, pins, pin order and outline, and holds
+V6 to M9 under ``layers``.

@@ -207,6 +207,7 @@ if stray:
 list_path = os.environ.get("SPARE_LIST")
 if list_path:
     with open(list_path, "w") as handle:
+        handle.write(f"# Spare cells of {os.environ.get('SPARE_LABEL', path)}, written by make spare-list (scripts/check_spares.py)\n")
         handle.write(f"{'type':<10} {'instance':<28} {'x_um':>9} {'y_um':>9} {'clock':<9} state\n")
         for kind, name, (x, y), clock, state in sorted(listing, key=lambda row: row[1]):
             handle.write(f"{kind:<10} {name:<28} {x:>9.3f} {y:>9.3f} {clock or '-':<9} {state}\n")
