@@ -1,18 +1,18 @@
 name,figure,value
 waiuku_icp,bench_mac_columns,4
 waiuku_icp,bench_points_per_us,143.51
-waiuku_icp,cell_area_um2,11171.4
+waiuku_icp,cell_area_um2,11253.4
 waiuku_icp,core_area_um2,47703.4
 waiuku_icp,die_area_um2,48708.9
 waiuku_icp,excepted_endpoints,7594
 waiuku_icp,exceptions,16
-waiuku_icp,hold_slack_ns,0.004113
-waiuku_icp,logic_power_mw,21.2461
+waiuku_icp,hold_slack_ns,0.003903
+waiuku_icp,logic_power_mw,21.2889
 waiuku_icp,max_delays_ns,13.5
 waiuku_icp,period_ns,1
 waiuku_icp,point_rate_vs_peak,1.00457
-waiuku_icp,power_mw,62.4351
-waiuku_icp,setup_slack_ns,0.02148
+waiuku_icp,power_mw,62.4779
+waiuku_icp,setup_slack_ns,0.023981
 waiuku_icp,synth_cells,63741
-waiuku_icp,timed_endpoints,50060
-waiuku_icp,wire_length_um,556360
+waiuku_icp,timed_endpoints,50102
+waiuku_icp,wire_length_um,556372
