@@ -435,11 +435,12 @@ leakage-ss-test:
 	@echo "leakage_corner failed on the corner without Liberty as it should:"; grep "^FAIL" $(OWNCHECK)/tests/leakage_ffg.log
 
 # PICTURES
-# The routed block with its clock trunks in red over the cell outlines, and the trunks alone over the macros
+# The routed block with its clock trunks in red and the spares marked over the cell outlines, and the trunks
+# alone over the macros
 .PHONY: pictures
 pictures: $(BUILD)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=runs/routed.png -rd lefs="$(GDS_LEFS)" \
-	  -rd show="OUTLINE" -rd nets=$(BUILD)/reports/clock_trunks.txt -rd width=1000
+	  -rd show="OUTLINE" -rd nets=$(BUILD)/reports/clock_trunks.txt -rd spares=1 -rd width=1000
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=runs/clock_tree.png -rd lefs="$(GDS_LEFS)" \
 	  -rd show="M3.OBS" -rd nets=$(BUILD)/reports/clock_trunks.txt -rd width=1000
 

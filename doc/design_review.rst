@@ -475,12 +475,113 @@ the figures).
      - The flow's content stamps hash their inputs by path name; a
        ``make`` with ``BUILD`` spelt as an absolute path ran every stage
        again into r26's build folder after its sign-off.
-     - None yet; the sign-off's inputs were not touched (record of r25
-       and r26). Listed open.
-     - none
+     - The stamps hash the inputs' digests without their paths (release
+       1.3, commit c0aa524).
+     - ``make stamp-spelling-test`` (CI): no stage reruns with ``BUILD``
+       spelt four ways, and a spoilt stamp reruns the floorplan
 
 The placer's buffering (item 3 of the job) was read and kept: the paths
 that its worst slack comes from are the function's own (valid and ready
 chains into wide register enables, and the arithmetic), and placement
 without its kept buffering ended at -309.5 ps with 3,087 failing
 endpoints (trial p1).
+
+Release 1.3 changes
+-------------------
+
+Release 1.3 adds spare cells and a metal-only ECO stage (the ECO record of
+release 1.3 and the record of the trial ECO give the figures). Each row is
+a case found while the changes were worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The block had no spare cells, so a logic fix after tape-out needed
+       new base masks, and the flow's ECO stage repairs by adding cells.
+     - 65 gate groups and 21 spare flops inserted after global placement,
+       tied, dont_touch (gates), clocked and stitched (flops); a metal-only
+       ECO stage on them.
+     - spare check in CI and among the own checks (worst 26.33 and 49.73
+       um on run r27); the trial ECO
+   * - E2
+     - high
+     - Cells set dont_touch are skipped by ``global_connect`` (ODB-0383),
+       so the first trial placement would have left the spares' supply pins
+       open.
+     - Supply pins are joined before dont_touch is set.
+     - placement's supply-pin check; sign-off ``lvs`` and ``grid``
+   * - E3
+     - high
+     - The ECO target was first named ``eco``, which is the flow's own ECO
+       stage: ``make -n`` showed the flow from synthesis into ``build/flow``.
+     - ``metal-eco`` and ``metal-eco-signoff``; the base is read through
+       its digests only and is never a prerequisite.
+     - ``make -n metal-eco`` lists no base stage
+   * - E4
+     - high
+     - The trial's first RTL took the withdrawal combinationally from
+       ``pt_valid`` to a flag in the south band: -288.9 ps against the
+       point port's budget once the flag's spare stood there.
+     - The event is registered beside the port (a third spare flop).
+     - ECO stage timing; sign-off ``slack`` on the trial
+   * - E5
+     - medium
+     - The first patch rebuilt bit 3's whole next value from tiny spares up
+       to 38 um apart (setup -18.1 ps on a path with +277 ps in the base),
+       and tapped the core reset at its synchronizer for north-band flops
+       (slew 526 ps).
+     - The trial's RTL keeps bit 3's old next value as a net, so the patch
+       adds one term to it; each cone taps the copy of a base value nearest
+       to its register, equal with ``scan_en`` and ``test_mode`` free and
+       on a second pattern set; a new register stands among its unit's
+       registers.
+     - ECO stage timing (patch setup +54.4 ps, hold +21.7 ps on the twin
+       of r27); sign-off ``slack`` and ``electrical`` on the trial
+   * - E6
+     - medium
+     - Choosing taps by place met a net that only looked equal, 1 pattern
+       in 2,048 apart.
+     - Taps must also agree on an independent pattern set.
+     - the patch's own check of the patched base (it caught the case);
+       ``make metal-eco-patch-test``; sign-off ``equiv``
+   * - E7
+     - medium
+     - On the first trial route one short between a touched net and a held
+       net stayed through 64 rounds of the router.
+     - A held net that the router marks is routed again with the touched
+       nets, for at most three rounds.
+     - route markers 0 on the trial; sign-off ``drc``
+   * - E8
+     - low
+     - The planted SLVT copy for ``check-figures-test`` gave a dont_touch
+       spare a new master, which OpenROAD refuses (ODB-0368); run r27's own
+       checks stopped there.
+     - The planting script leaves dont_touch cells alone (commit 7470d09).
+     - ``check-figures-test`` on run r27
+   * - E9
+     - low
+     - The spare choice does not settle within 20 rounds on the trial; the
+       last choice stands.
+     - None; the choice is judged by the stage's timing and the sign-off.
+     - listed open
+   * - E10
+     - high
+     - The trial's first sign-off (run eco1) failed: slew up to 0.505 ns
+       on pins that the patch loads with 150 um of wire; corner spacing on
+       M2 and M3 between rerouted and held nets, which the scratch router
+       does not see against special wires; the RTL comparison of the
+       accumulator and result registers; and the record, which has no row
+       for the trial.
+     - None yet. Next: spare buffers on long patch nets, a DRC pass that
+       sends marked pairs back to the router, the used spare flops renamed
+       after their RTL registers, and one run with ``--record``.
+     - listed open (``eco_trial`` in the pending list)
+

@@ -55,11 +55,13 @@ the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
 later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
 and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again for
-r26). The README's insertion (250.7 to 312.8 ps at SS for run r26), which
+r26 or r27). The README's insertion (252.5 to 315.9 ps at SS for run r27), which
 judges the specification's 350 ps limit, is the project's figures script:
 each sink's late arrival, with that driver at the port and the
 constraints' 5% late derate. Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.1 (run r24) gave
+here, which match the Liberty views. Release 1.2 (run r26) gave
+236.7/271.4/298.9 ps at SS here and 250.7 to 312.8 ps in the figures
+script; release 1.1 (run r24) gave
 228.4/270.0/292.9 ps at SS here (min/mean/max) and 242.3 to 306.9 ps in
 the figures script; release 1.0 (run r15) 232.9/266.6/285.2 ps and 246.9
 to 299.2 ps.
@@ -67,28 +69,28 @@ to 299.2 ps.
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    236.7/271.4/298.9  r26        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    150.1/172.5/188.2  r26        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     149.7/162.5/187.1  r26        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     89.2/98.4/115.5    r26        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     165.9/173.9/181.3  r26        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     116.4/123.4/129.7  r26        hand-off, OpenSTA
-port registers from their mean at SS      core 27.5,         r26        sign-off ``clocks``
-                                          fab 24.6, noc 7.9
-``fill_`` registers from their own mean   23.4               r26        figures script
+clk_core insertion at SS, min/mean/max    238.4/273.7/301.8  r27        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    151.7/174.1/192.5  r27        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     146.8/159.4/177.8  r27        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     87.6/96.3/109.7    r27        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     166.9/173.5/179.5  r27        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     117.4/123.3/128.4  r27        hand-off, OpenSTA
+port registers from their mean at SS      core 25.6,         r27        sign-off ``clocks``
+                                          fab 15.7, noc 6.6
+``fill_`` registers from their own mean   27.9               r27        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +21.5              r26        sign-off
-hold slack, worst mode and corner         +4.1               r26        sign-off
-power at the workload (estimate)          62.4 mW, SRAMs     r26        sign-off ``power``
+setup slack at SS, func                   +24.0              r27        sign-off
+hold slack, worst mode and corner         +3.9               r27        sign-off
+power at the workload (estimate)          62.5 mW, SRAMs     r27        sign-off ``power``
                                           41.2 mW
-static IR drop, VDD (estimate)            1.07% (7.5 mV)     r26        sign-off ``ir``
-static IR drop, VSS (estimate)            0.52% (3.6 mV)     r26        sign-off ``ir``
-chip share of the 3% at the pins, VDD     1.93% (13.5 mV)    r26        3% less the block's
-chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r26        3% less the block's
-scan chains, flops per chain              core 340 to 341,   r26        scan shift on the final database
+static IR drop, VDD (estimate)            1.07% (7.5 mV)     r27        sign-off ``ir``
+static IR drop, VSS (estimate)            0.52% (3.6 mV)     r27        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.93% (13.5 mV)    r27        3% less the block's
+chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r27        3% less the block's
+scan chains, flops per chain              core 341 to 342,   r27        scan shift on the final database
                                           fab 274 to 275,
-                                          noc 292
+                                          noc 294
 ========================================= ================== ========== =====================
 
 Times are in ps. The drops are fractions of the 0.70 V supply at TT. Power
@@ -230,14 +232,69 @@ routed database (``make noc-pin-order``). ``make handoff`` checks it
 against the rule above and against the order generated from the database
 being handed off, and fails on any difference.
 
+Spare cells
+-----------
+
+The block holds 65 groups of spare gates and 21 spare scan flops in its
+base layers for metal-only fixes (specification, ECO provision).
+``doc/spare_list.txt`` gives every spare with its type, instance, place
+(centre, um) and state, and each flop's clock. It is written by ``make
+spare-list`` from the final database, at present run r27's.
+
+=============== ====== =================================================
+Type            Count  Note
+=============== ====== =================================================
+``INVx2``       130    two a group
+``BUFx2``,      65     one a group each
+``NAND2xp5``,
+``NOR2xp33``,
+``NAND3xp33``,
+``NOR3xp33``,
+``NAND4xp25``,
+``AOI21xp5``,
+``OAI21xp5``,
+``AOI22xp5``,
+``OAI22xp5``,
+``XOR2xp5``
+``SDFHx1``      21     15 on ``clk_core``, 2 on ``clk_fab``, 4 on ``clk_noc``
+=============== ====== =================================================
+
+A spare gate's inputs are on its group's tie-low cell (``spare_gN_tie``) and
+its output is open. A spare flop has D on its own tie cell, its clock on
+its domain's tree and SI and QN in a scan chain of its domain. The gates and
+the tie cells and nets are dont_touch.
+
+Metal-only ECO on the released base
+-----------------------------------
+
+A change goes in a folder of its own under ``eco/``, as ``eco/trial``
+does: the RTL change as ``rtl.patch`` (``patch -p1`` against ``rtl/``), a
+bench for it, and a sign-off configuration with the same limits and a
+``[frozen]`` table. Then::
+
+   make metal-eco-signoff ECO=eco/NAME ECO_BASE=<base build folder>
+
+The base folder must hold the release's ``final.odb``, ``final.def`` and
+``final.v``, which must match ``eco/base.sha256``; the stage stops on any
+other. With no base, the stage builds it again from the commit that
+``eco/base_commit`` names, in ``build/base``, and checks the digests. Run
+r27 took 2 h 20 min to its GDS at 8 threads, beside another build. The patched database,
+DEF, GDS and netlist are written to ``build/eco/NAME/flow``, with the spares
+used, the nets rerouted and each layer whose wires changed under
+``reports/``. The stage stops on a setup miss that needs a pin swap or a
+spare buffer by hand, and on any fix that would need a base-layer change.
+
 Open items
 ----------
 
-None for integration. Release 1.2 (run r26 and the release run on its
-build) gave SIGNOFF PASS, and every own check passed on r26's final
-database, the rules check included: all 356 clock-trunk nets lie on M6 and
-M7 outside their pin windows (3,974 um on M6 and 3,544 um on M7), and no
-shape stands on or within spacing of a kept track. The starting
-utilization is 0.480, within 0.48 +/- 0.005, under the frozen outline. The
-project's pending list keeps the argument about four surviving mutants of
-the sign-off's mutant run.
+None for integration of the base. Release 1.3 (run r27 and the release run
+on its build) gave SIGNOFF PASS, and every own check passed on r27's final
+database, the spare check and the rules check among them: all 360
+clock-trunk nets lie on M6 and M7 outside their pin windows (4,083 um on
+M6 and 3,482 um on M7), and no shape stands on or within spacing of a kept
+track. The metal-only ECO stage has not yet produced a change that signs
+off: the trial's first sign-off failed on slew, corner spacing, the RTL
+comparison and the record (the record of the trial ECO gives each cause).
+An ECO made with the stage must pass its own sign-off before its GDS is
+used. The project's pending list keeps the trial and the argument about
+four surviving mutants of the sign-off's mutant run.

@@ -749,7 +749,8 @@ does not take it. ``make metal-eco`` then:
 - maps the cone onto the spare gate types, and new registers onto spare
   flops, and checks the patched base against the new netlist by simulation;
 - connects the nearest free spares (a new register among its own unit's
-  registers), and adds, moves or resizes no cell;
+  registers), names a spare flop taken into use after its register, and
+  adds, moves or resizes no cell;
 - routes the touched nets alone, on M2 to M6, in a scratch session that
   holds every other net's wires as obstacles, so that the power grid, the
   clock trunks and the other nets keep their wires, and reports each metal

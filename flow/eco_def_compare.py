@@ -2,7 +2,7 @@ import re
 import sys
 from collections import defaultdict
 
-base_def, patched_def, tech_lef, touched_file, report_file = sys.argv[1:6]
+base_def, patched_def, tech_lef, touched_file, report_file, renamed_file = sys.argv[1:7]
 with open(touched_file) as handle:
     touched = {line.strip() for line in handle if line.strip()}
 
@@ -145,6 +145,17 @@ def read_design(path):
 
 base_components, base_nets = read_design(base_def)
 patched_components, patched_nets = read_design(patched_def)
+
+# A spare flop taken into use carries its register's name; it is compared under its own
+with open(renamed_file) as handle:
+    for line in handle:
+        if not line.strip():
+            continue
+        spare, register = line.split()
+        key = next((name for name in patched_components if name.replace("\\", "") == register), None)
+        if key is None:
+            sys.exit(f"renamed spare {spare} ({register}) is not a component of {patched_def}")
+        patched_components[spare] = patched_components.pop(key)
 
 # COMPARISON
 changed_cells = sorted(name for name in set(base_components) | set(patched_components)

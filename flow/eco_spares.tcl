@@ -533,6 +533,25 @@ puts $handle [format "registers: %d new, %d changed, %d cone gates by the logic 
 close $handle
 puts [exec cat $report_dir/spares_used.txt]
 
+# REGISTER NAMES
+# A spare flop taken into use takes the name of the register that it holds, because the sign-off's comparison
+# with the RTL pairs registers by name: under the spares' names it left the trial's accumulator and result
+# registers unmatched (run eco1), and with these names it passed
+set handle [open $work_dir/renamed.txt w]
+dict for {name chosen} $choice {
+  if {![string match flop:* [dict get $items $name kind]]} continue
+  set inst [lindex $chosen 0]
+  set spare [$inst getName]
+  if {![$inst rename $name]} {
+    error "spare flop $spare cannot take the name $name"
+  }
+  puts $handle "$spare $name"
+  puts "$spare is named $name"
+  set used [dict remove $used $spare]
+  dict set used $name 1
+}
+close $handle
+
 if {$connect_only} {
   set handle [open $report_dir/nets_touched.txt w]
   foreach net $touched {
@@ -868,7 +887,7 @@ lappend steps gds [expr {[clock seconds] - $step_started}]
 # LAYERS
 set step_started [clock seconds]
 set layers_ok [expr {![catch {exec python3 flow/eco_def_compare.py $::env(BASE_DEF) $eco_dir/final.def $tech_lef \
-  $work_dir/touched_nets.txt $report_dir/layers_changed.txt >@ stdout 2>@ stderr}]}]
+  $work_dir/touched_nets.txt $report_dir/layers_changed.txt $work_dir/renamed.txt >@ stdout 2>@ stderr}]}]
 if {![file exists $report_dir/layers_changed.txt]} {
   error "the DEF comparison wrote no report"
 }

@@ -35,6 +35,9 @@ r21    trunk stage    cec3541   77,756       +5.0 grt   0          +2.5    0    
 r24    release        a38c39e   77,810       +30.0      0          +3.4    0         0         47,703    2,576
 r25    sign-off       9fed13d   74,247       +27.1      0          -0.4    0         0         47,703    2,775
 r26    release        b832d94   73,624       +21.5      0          +4.1    0         0         47,703    2,163
+dev1   GDS (trial)    c0aa524   74,653       n/a        n/a        n/a     0         n/a       47,703    2,204
+r27    release        c0aa524   74,653       +24.0      0          +3.9    0         0         47,703    2,204
+eco1   ECO sign-off   268c1b2   74,653       +24.0      0          +3.9    0         2         47,703    2,204
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -45,14 +48,15 @@ the classes that stock blocks break too. Records: ``r01_first_synthesis.rst``, `
 ``r06_first_route_signoff.rst``, ``r07_routed_block.rst``, ``r08_designed_clock_tree.rst``,
 ``r09_routed_block.rst``, ``r10_scan_enable_tree.rst``, ``r11_routed_block.rst``, ``r14_trunk_stage.rst`` (r12
 and r14), ``r15_release.rst``, ``r19_release_candidate.rst`` (r16 to r20), ``r24_release.rst`` (r21 to r24),
-``power_1_1.rst`` (release 1.0 against release 1.1), ``r26_release.rst`` (r25 and r26) and ``area_1_2.rst``
-(release 1.1 against release 1.2). Hold buffers count every
+``power_1_1.rst`` (release 1.0 against release 1.1), ``r26_release.rst`` (r25 and r26), ``area_1_2.rst``
+(release 1.1 against release 1.2), ``eco_1_3.rst`` (dev1 and r27, release 1.2 against release 1.3) and
+``eco_trial_1_3.rst`` (eco1, the trial ECO on r27's database). Hold buffers count every
 buffer that hold repair left in the database. Run r10's figures come from a sign-off started by hand on its
 build after the hand-off had stopped ``make``, and r11 is the first clean-checkout ``make signoff``. The
-layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r26. Run r12
+layout picture ``placed.png`` is the last run of r04, and ``routed.png`` and ``clock_tree.png`` are run r27, the spares marked in the first. Run r12
 ended in its ECO stage when the machine was replaced; its DRC column is the detailed route's.
-``signoff.csv`` holds the main figures of run r26's sign-off, as written by ``signoff run --record`` on
-r26's build (release 1.1 held run r24's, release 1.0 run r11's), and the sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` holds the main figures of run r27's sign-off, as written by ``signoff run --record`` on
+r27's build (release 1.2 held run r26's, release 1.1 run r24's, release 1.0 run r11's), and the sign-off's ``record`` check compares later runs with it.
 Runs r16 and r17 stopped at global route by design, to judge the power changes there; their hold buffers are
 those after the shift-mode stage. Run r18's figures are its global route's ("grt"); it stopped in the hand-off.
 Run r19 failed the sign-off's RTL comparison only, and r20 rebuilt release 1.0 from its commit with r15's
@@ -63,3 +67,8 @@ release run on its build from commit 7239ee4.
 Run r25 built the synthesis change alone and failed hold by 0.41 ps at sign-off (``r26_release.rst``). Run r26 is
 release 1.2: ``make signoff`` from a clean clone made at e9044f5 and moved to b832d94 before its ECO stage, then the
 release run on its build. Its hold buffers are counted at sign-off by instance name.
+Run dev1 built the stage inputs of c0aa524 from the working tree in another folder, minutes before r27, to
+GDS and the hand-off; its final database, DEF and netlist equal r27's byte for byte, and the trial ECO's
+forms were tried on it. Run r27 is release 1.3: ``make signoff`` of c0aa524 from a clean clone, whose own checks
+were run again after commit 7470d09 (``eco_1_3.rst``). Run eco1 is the trial ECO on r27's database, from a
+clean clone of 268c1b2; its cell count is the base's, since it adds none.

@@ -12,40 +12,45 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r26, the build of release 1.2. The ten macros stand
+The routed block of run r27, the build of release 1.3. The ten macros stand
 in one row north of centre, with the logic in the bands north and south of
-it, and the clock trunks are drawn in red over the cell outlines. `make pictures`
+it. The clock trunks are drawn in red over the cell outlines, the 65 spare
+gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.2 (commit ce6f11b) is signed off.** Run r26, `make
-signoff` on 8 threads from a clean checkout with an empty build folder
-beside the locked limits, gave SIGNOFF FAIL with only the run record
-failing, which release 1.2 moves by design (cell area 11,171 um2 against
-1.1's 11,622, 63,741 synthesized cells against 67,387); its `goals` check
-passed 7 of 7, the three goals among them. The checkout was made at commit
-e9044f5 and moved to b832d94 before the ECO stage began; every stage of
-r26 ran with b832d94's files (`runs/r26_release.rst`). `signoff run
---record` on r26's build wrote `runs/signoff.csv` again, and `signoff run
-signoff/waiuku_icp.toml --release` on r26's build, from a clean clone of
-ce6f11b beside the locked limits, gave SIGNOFF PASS with 29 checks
-passed, the lock, the goals and the record among them. After r26's
-sign-off, a `make pictures` with `BUILD` spelt as an absolute path ran the
-stages from the floorplan again into r26's build folder and was stopped in
-the trunk stage; the files that the sign-off reads (`synth.v`,
-`final.odb`, `final.gds`) were not touched, and the release run read
-them. Goals: cell area 11,171.4 um2 (limit 11,300), power 62.44 mW (limit 72.0) and 21.25
-mW outside the SRAMs (limit 22.2). Every own check passed on r26's final
-database, the starting utilization among them: 0.480 against 0.48 within
-0.005. Records: `runs/r26_release.rst` (trials, runs r25 and r26),
-`runs/area_1_2.rst` (1.1 against 1.2, by unit, class and power part),
-`runs/r24_release.rst` and `runs/power_1_1.rst` (release 1.1).
+**Status: release 1.3 (commit e4f5958) is signed off.** Run r27,
+`make signoff` on 8 threads of commit c0aa524 from a clean checkout with
+an empty build folder beside the locked limits, gave SIGNOFF PASS with 29
+checks passed, the three goals and the record among them: cell area
+11,253.4 um2 (limit 11,300), power 62.48 mW (limit 72.0) and 21.29 mW
+outside the SRAMs (limit 22.2). The own checks stopped once on a planting
+script that tried to give a dont_touch spare another Vt; with that script fixed
+(commit 7470d09) every own check passed on r27's final database, the spare
+check among them: each gate type of the mix within 26.33 um of every cell
+(limit 30) and a spare flop of its own clock within 49.73 um of every
+register (limit 60). `signoff run --record` on r27's build wrote
+`runs/signoff.csv` again (SIGNOFF PASS, 28 checks), and `signoff run
+signoff/waiuku_icp.toml --release` on r27's build, from a clean clone of
+e4f5958 beside the locked limits, gave SIGNOFF PASS with 29 checks passed,
+the lock, the goals and the record among them. The trial ECO, a sticky
+WITHDRAWN status flag built from 13 spare gates, 3 spare flops and one spare
+hold buffer in metal only (M1 to M6, V1 to V5), has **not** signed off:
+its first sign-off (run eco1, on r27's database) passed 25 checks, the
+`frozen` check with V6 to M9 held, `equiv`, `slack` and `lvs` among them,
+and failed five: slew on two pins that the patch loads with long wires,
+corner spacing on M2 and M3 between rerouted and held nets (one DRC marker
+on each), the RTL comparison of the accumulator and result registers, and
+the record, which has no row for the trial's configuration. It stays open
+in `signoff/pending` (`eco_trial`). Records:
+`runs/eco_1_3.rst` (spares, 1.2 against 1.3, the stamps) and
+`runs/eco_trial_1_3.rst` (the trial).
 
-Release 1.1 (commit 7239ee4) was signed off by run r24 and its release run;
-release 1.0 (commit f2fa1ea) by run r15 and its release run
-(`runs/r15_release.rst`), and run r20 built f2fa1ea again from a clean
-clone with r15's figures. Neither commit changed; neither was built again
-for release 1.2.
+Release 1.2 (commit ce6f11b) was signed off by run r26 and its release run
+(`runs/r26_release.rst`), release 1.1 (commit 7239ee4) by run r24 and its
+release run, and release 1.0 (commit f2fa1ea) by run r15 and its release
+run; run r20 built f2fa1ea again from a clean clone with r15's figures.
+None of these commits changed, and none was built again for release 1.3.
 
 ## Releases
 
@@ -53,7 +58,8 @@ for release 1.2.
 |---|---|---|---|---|
 | 1.0 | f2fa1ea | r15 (release run on r15's build); rebuilt as r20 | SIGNOFF PASS; 143.51 points/us; setup +38.9 ps, hold +4.4 ps; power 90.0 mW (24.7 mW outside the SRAMs); 76,521 cells | first release |
 | 1.1 | 7239ee4 | r24 (`make signoff` of a38c39e, whose design files 7239ee4 keeps), with the release run on r24's build | SIGNOFF PASS; 143.51 points/us; setup +30.0 ps, hold +3.4 ps; power 63.02 mW (21.83 mW outside the SRAMs); 77,810 cells; 2,576 hold buffers | see below |
-| 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout; see the status above), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
+| 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
+| 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see the status above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -105,6 +111,32 @@ the RTL did not change except one comment:
 - `rtl/result_output.sv`: a stale comment ("ring of totals") corrected, as
   the job asked; no logic changed.
 
+Release 1.3 changes, each with its reason in the specification (ECO
+provision) and its case in the design review (Release 1.3 changes); the
+RTL did not change:
+
+- spare cells in the base layers: 65 groups of 13 gates (two `INVx2`, a
+  `BUFx2`, NAND2 to NAND4, NOR2 and NOR3, AOI21, OAI21, AOI22, OAI22 and
+  XOR2) and 21 spare scan flops, inserted after global placement, tied,
+  dont_touch (gates), clocked by their domains' trees and stitched into
+  their chains (longest chain 342 flops), so that a logic fix can be
+  carried by metal masks alone;
+- `scripts/check_spares.py` (`make check-spares`, in CI on the placement
+  and among the own checks): each gate type within 30 um of every cell and
+  a spare flop of its own clock within 60 um of every register, with the
+  spare list (`doc/spare_list.txt`, `make spare-list`);
+- the metal-only ECO stage (`make metal-eco`, `make metal-eco-signoff`):
+  resynthesis of the changed RTL, a patch mapped onto spares, the touched
+  nets routed alone on M2 to M6 among the others' wires, timing at SS and
+  FF with hold mended by spare buffers; it finds its base by the digests in
+  `eco/base.sha256` and rebuilds it from `eco/base_commit` when missing;
+- the trial ECO in `eco/trial` (RTL patch, its own bench and its sign-off
+  configuration), run on r27's database before the release;
+- the stage stamps hash content without paths (design review A5), shown by
+  `make stamp-spelling-test` in CI;
+- the sign-off configuration's shared part moves to
+  `signoff/waiuku_icp.common.toml`, which the ECO configuration includes.
+
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
 its settings. The RTL changed after the freeze for the WALK_LIMIT
@@ -112,42 +144,47 @@ behaviour (specification, Point path) before release 1.0, and for release
 1.1 for the power at the workload (SRAM gates and totals held in place,
 specification, Power and Accumulator) and for the sign-off's RTL comparison
 (commit cec3541, specification, Accumulator), all under the same outline.
-Release 1.2 changed one RTL comment, at the job's request, and no logic.
+Release 1.2 changed one RTL comment, at the job's request, and no logic;
+release 1.3 changed no RTL (the trial ECO's change is a patch in
+`eco/trial` that main's RTL does not take).
 
 ## Targets and results
 
-All figures are from run r26 (release 1.2, `runs/r26_release.rst`) unless
-the row says otherwise; 1.1's figure (run r24) follows in brackets where
-1.2 changed it.
+All figures are from run r27 (release 1.3, `runs/eco_1_3.rst`) unless
+the row says otherwise; 1.2's figure (run r26) follows in brackets where
+1.3 changed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | sign-off bench |
 | Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7%, branches 96.8%; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
-| Setup at SS, extracted (func) | 0 ps | +21.5 ps (1.1: +30.0) | sign-off |
-| Hold, every mode and corner | 0 ps | +4.1 ps (1.1: +3.4) | sign-off |
-| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.304 ns, 8.4 fF (`scan_en` 0.42 ns in r09) | sign-off |
-| Clock slew at TT | 60 ps | 44.7 ps (1.1: 46.2) | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 62.2 ps, 250.7 to 312.8 ps (FF: 35.8 ps, 151.5 to 187.2 ps); 1.1: 64.5 ps, 242.3 to 306.9 ps; see the note below the table | figures script |
-| Port registers from their interface mean | 30 ps | within 23.4 ps on every interface (1.1: 15.6) | figures script |
+| Setup at SS, extracted (func) | 0 ps | +24.0 ps (1.2: +21.5) | sign-off |
+| Hold, every mode and corner | 0 ps | +3.9 ps (1.2: +4.1) | sign-off |
+| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.300 ns, 9.0 fF (1.2: 0.304 ns, 8.4 fF) | sign-off |
+| Clock slew at TT | 60 ps | 45.8 ps (1.2: 44.7) | sign-off |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | 63.4 ps, 252.5 to 315.9 ps (FF: 38.8 ps, 153.1 to 191.9 ps); 1.2: 62.2 ps, 250.7 to 312.8 ps; see the note below the table | figures script |
+| Port registers from their interface mean | 30 ps | within 27.9 ps on every interface (1.2: 23.4) | figures script |
 | Router markers | 0 | 0 | sign-off |
-| Static IR drop per rail | 3% | VDD 1.07%, VSS 0.52% (estimates; 1.1: 0.95%, 0.55%) | sign-off |
+| Static IR drop per rail | 3% | VDD 1.07%, VSS 0.52% (estimates) | sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | sign-off |
 | Kept tracks, padding (routed) | zero violations | 0; 0 | rules script |
-| Clock-trunk wire on M6-M7 | all | all: 3,974 um on M6 and 3,544 um on M7 over 356 trunk nets, none below M6 outside the pin windows (1.1: 4,214 and 3,570 um over 331) | rules script |
+| Clock-trunk wire on M6-M7 | all | all: 4,083 um on M6 and 3,482 um on M7 over 360 trunk nets, none below M6 outside the pin windows (1.2: 3,974 and 3,544 um over 356) | rules script |
 | Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | sign-off |
-| Hold buffers | (reported) | 2,163 (1.1: 2,576; 1.0: 4,160) | flow logs |
-| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 71,047 placed, 73,624 at sign-off (1.1: 74,838 and 77,810) | flow report, sign-off |
-| SLVT share of cells | at most 35% | 3.2% (1.1: 6.0%) | figures script |
-| Starting utilization | 48% | 48.0% (1.1: 48.8%, a miss) | figures script |
-| Scan chains | one domain each, at most 360 flops | 34 chains, at most 341 flops; all 34 shift on the final database | floorplan check, scan shift |
-| Power at the workload | at most 72.0 mW from 1.1 (reported in 1.0) | 62.44 mW (estimate, SRAMs 41.19 mW; 1.1: 63.02 mW) | sign-off |
-| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW from 1.1 | 21.25 mW (1.1: 21.83 mW) | sign-off |
-| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 from 1.2 | 11,171.4 um2 (1.1: 11,621.7) | sign-off |
+| Hold buffers | (reported) | 2,204 (1.2: 2,163; 1.0: 4,160) | power parts |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 72,038 placed, 74,653 at sign-off, 952 of them spares (1.2: 71,047 and 73,624) | flow report, sign-off |
+| SLVT share of cells | at most 35% | 2.9% (1.2: 3.2%) | figures script |
+| Starting utilization | 48% | 48.0% | figures script |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 342 flops (1.2: 341); all 34 shift on the final database | floorplan check, scan shift |
+| Spare gates within reach | each type within 30 um of every standard cell | worst 26.33 um (XOR2), 774,857 cells | spare check |
+| Spare flops within reach | one of the register's clock within 60 um | worst 49.73 um (clk_core), 46.60 (clk_fab), 49.68 (clk_noc) | spare check |
+| Power at the workload | at most 72.0 mW | 62.48 mW (estimate, SRAMs 41.19 mW; spares 0.026 mW; 1.2: 62.44 mW) | sign-off |
+| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.29 mW (1.2: 21.25 mW) | sign-off |
+| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,253.4 um2, spares 75.9 of it (1.2: 11,171.4) | sign-off |
+| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco1 kept the base layers (`frozen` 13 of 13, V6 to M9 unchanged, no cell added, moved or removed) and passed `equiv` and `slack` (setup +24.0 ps, hold +3.9 ps), and failed `electrical`, `routing`, `drc`, `rtl` and `record` (`runs/eco_trial_1_3.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
-(for run r26) are measured on different
+(for run r27) are measured on different
 bases. The figures script, which judges the 350 ps limit, takes each sink's
 late arrival at SS, with the `BUFx2_ASAP7_75t_R` driving cell that the
 committed SDC puts on the clock port and the constraints' 5% late
@@ -168,8 +205,9 @@ figure (integration notes, Figures of the current run).
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`, shared `common.sdc`) |
 | `flow/` | the Tcl flow, one script per stage, with its settings by stage in `flow/settings/` |
 | `scripts/` | the floorplan, rules and figures checks, the scan shift and reset checks, the area, power and gating reports, the layout picture and the simulation script |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and design review |
+| `signoff/` | the sign-off configuration with its shared part, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review, the NoC pin order and the spare list |
+| `eco/` | the released base's digests and commit, and one folder a metal-only change (`eco/trial`: RTL patch, bench, sign-off configuration) |
 | `runs/` | the runs table, a record of each deciding run, and the layout pictures |
 
 ## Tools
@@ -191,7 +229,8 @@ at 8 threads: `signoff run signoff/waiuku_icp.toml --only lock,design,bench,cove
 and the flow from synthesis through placement, followed, side by side, by the
 floorplan and scan check on the placed database with its bad-input tests,
 `signoff run --early` on the placed database, the scan shift simulation and
-the four-state reset check, each with its bad-input test. A dry run of
+the four-state reset check, the spare check and the stamp test, each with
+its bad-input test. A dry run of
 `.ci/run` from a clean clone of commit 82f0519, with an empty HOME, passed
 in 1,175 s while a `make signoff` ran beside it, one of commit ef5048c,
 alone on the machine, in 1,310 s, and one of commit 1ff9591, with the RTL
@@ -203,7 +242,10 @@ another, 101 s side by side on run r25's placement) and places a smaller
 netlist: a dry run of commit b832d94 passed in 1,322 s (placement 920 s)
 while run r26's ECO and sign-off shared the machine, and one of commit
 523bad5 (release 1.2 with its records), alone on the machine, in 1,121 s
-(18 min 41 s; placement 808 s).
+(18 min 41 s; placement 808 s). Release 1.3 adds the spare check and the
+stamp test to the checks after placement; a dry run of commit e4f5958
+(release 1.3) passed in 1,101 s (18 min 21 s) while the release run and an
+ECO run shared the machine.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
@@ -228,10 +270,14 @@ Other targets:
 | `make power-parts`, `make gating-report`, `make leakage-ss` | power at the workload by part, clock-gating share and enable duty, both from the sign-off's power table, and leakage at SS, 100 C (each with a test on a cut table or a missing corner) |
 | `make eco-wires-test` | the ECO route's guard on nets without wire, on five nets of the routed database made wireless in memory |
 | `make accumulator-test`, `make accumulator-test-mutant` | a unit bench of the accumulator that drives totals past both limits (about three minutes, outside CI), and the same bench on copies whose `column_min` or `column_max` never loads, on which it must fail |
+| `make check-spares`, `make spare-list` | the spare check on a database (`SPARE_DB=`, the final one by default), with its test on a copy without the central group; the spare list `doc/spare_list.txt` from the final database |
+| `make metal-eco`, `make metal-eco-signoff` | the metal-only ECO of the change in `ECO=` (default `eco/trial`) on the base in `ECO_BASE=` (checked against `eco/base.sha256`, rebuilt from `eco/base_commit` when missing), into `build/eco/NAME`, and the sign-off of the change's configuration; `make metal-eco-patch-test` shows the patch check failing on swapped pins |
+| `make stamp-spelling-test` | `make place` with `BUILD` spelt several ways, which must rerun no stage, and a spoilt floorplan stamp on a copy, which must |
 | `make early` | `signoff run --early` on the placed database |
 | `make sim TEST=workload` | one bench run in Verilator |
 
-The stages rerun when the content of their inputs changes. The content
-stamps name the inputs by path, so give `BUILD` the same spelling each
-time: another spelling of the same folder reruns every stage from the
-floorplan. Runs repeat exactly only at a fixed thread count.
+The stages rerun when the content of their inputs changes; the stamps hold
+the inputs' digests without their paths, so another spelling of `BUILD`
+reruns nothing. Runs repeat exactly only at a fixed thread count: two
+builds of the same inputs at 8 threads (run r27 and a trial build) gave
+equal final databases, DEFs and netlists.
