@@ -580,8 +580,9 @@ a case found while the changes were worked through.
        does not see against special wires; the RTL comparison of the
        accumulator and result registers; and the record, which has no row
        for the trial.
-     - None yet. Next: spare buffers on long patch nets, a DRC pass that
-       sends marked pairs back to the router, the used spare flops renamed
-       after their RTL registers, and one run with ``--record``.
-     - listed open (``eco_trial`` in the pending list)
+     - The used spare flops take their registers' names (commit ae28f35):
+       run eco2 passed ``rtl``. Still to do: spare buffers on long patch
+       nets, a DRC pass that sends marked pairs back to the router, and one
+       run with ``--record``.
+     - listed open (``eco_trial`` in the pending list); runs eco1 and eco2
 

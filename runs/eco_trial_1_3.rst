@@ -166,5 +166,19 @@ What each points at:
 - **Record.** The trial's configuration has no rows in ``runs/signoff.csv``
   and needs one run with ``--record``.
 
-This was the first sign-off attempt of the trial. The three forms of the
+Second attempt
+--------------
+
+Run eco2 took the same patch through the stage of commit ae28f35, which
+names a spare flop taken into use after its register, on r27's database
+(781 s for the stage), and ran the same configuration with the renamed
+flops excepted in ``[frozen]``. SIGNOFF FAIL, 25 passed: ``rtl`` passed
+(6 of 6) and ``frozen`` 14 of 14, while ``electrical``, ``routing``,
+``drc`` and ``record`` failed as in eco1, with the same pins and markers.
+``goals`` failed on its own ``cells_added`` and ``cells_removed`` bounds
+of 0, since the figures count each renamed flop as one cell removed and
+one added; the bounds are now 3, the number of flops taken into use. That
+change was not run.
+
+Runs eco1 and eco2 are the trial's two sign-off attempts. The three forms of the
 patch above were judged by the stage on dev1, not by the sign-off.

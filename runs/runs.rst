@@ -38,6 +38,7 @@ r26    release        b832d94   73,624       +21.5      0          +4.1    0    
 dev1   GDS (trial)    c0aa524   74,653       n/a        n/a        n/a     0         n/a       47,703    2,204
 r27    release        c0aa524   74,653       +24.0      0          +3.9    0         0         47,703    2,204
 eco1   ECO sign-off   268c1b2   74,653       +24.0      0          +3.9    0         2         47,703    2,204
+eco2   ECO sign-off   ae28f35   74,653       +24.0      0          +3.9    0         2         47,703    2,204
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -71,4 +72,5 @@ Run dev1 built the stage inputs of c0aa524 from the working tree in another fold
 GDS and the hand-off; its final database, DEF and netlist equal r27's byte for byte, and the trial ECO's
 forms were tried on it. Run r27 is release 1.3: ``make signoff`` of c0aa524 from a clean clone, whose own checks
 were run again after commit 7470d09 (``eco_1_3.rst``). Run eco1 is the trial ECO on r27's database, from a
-clean clone of 268c1b2; its cell count is the base's, since it adds none.
+clean clone of 268c1b2; its cell count is the base's, since it adds none. Run eco2 is the same trial with the
+stage of ae28f35, in the working tree's build folder (``eco_trial_1_3.rst``).

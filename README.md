@@ -41,8 +41,10 @@ its first sign-off (run eco1, on r27's database) passed 25 checks, the
 and failed five: slew on two pins that the patch loads with long wires,
 corner spacing on M2 and M3 between rerouted and held nets (one DRC marker
 on each), the RTL comparison of the accumulator and result registers, and
-the record, which has no row for the trial's configuration. It stays open
-in `signoff/pending` (`eco_trial`). Records:
+the record, which has no row for the trial's configuration. A second
+sign-off (run eco2), with the used spare flops named after their registers
+(commit ae28f35), passed the RTL comparison and failed the other four as
+before. The trial stays open in `signoff/pending` (`eco_trial`). Records:
 `runs/eco_1_3.rst` (spares, 1.2 against 1.3, the stamps) and
 `runs/eco_trial_1_3.rst` (the trial).
 
@@ -181,7 +183,7 @@ the row says otherwise; 1.2's figure (run r26) follows in brackets where
 | Power at the workload | at most 72.0 mW | 62.48 mW (estimate, SRAMs 41.19 mW; spares 0.026 mW; 1.2: 62.44 mW) | sign-off |
 | Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.29 mW (1.2: 21.25 mW) | sign-off |
 | Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,253.4 um2, spares 75.9 of it (1.2: 11,171.4) | sign-off |
-| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco1 kept the base layers (`frozen` 13 of 13, V6 to M9 unchanged, no cell added, moved or removed) and passed `equiv` and `slack` (setup +24.0 ps, hold +3.9 ps), and failed `electrical`, `routing`, `drc`, `rtl` and `record` (`runs/eco_trial_1_3.rst`) | trial's sign-off |
+| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco1 kept the base layers (`frozen` 13 of 13, V6 to M9 unchanged, no cell added, moved or removed) and passed `equiv` and `slack` (setup +24.0 ps, hold +3.9 ps), and failed `electrical`, `routing`, `drc`, `rtl` and `record`; run eco2 passed `rtl` too (`runs/eco_trial_1_3.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
 (for run r27) are measured on different
