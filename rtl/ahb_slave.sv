@@ -71,7 +71,9 @@ module ahb_slave (
     end
   end
 
-  assign hreadyout = ~(phase_valid & reset) & ~error_first;
+  // The second cycle of an ERROR response ends the transfer whatever the
+  // internal reset does, so a response that has begun is always completed.
+  assign hreadyout = error_second | (~(phase_valid & reset) & ~error_first);
   assign hresp     = error_first | error_second;
   assign hrdata    = access_read_data;
 
