@@ -188,6 +188,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
+	$(MAKE) ahb-error-test ahb-error-test-fault
 
 ci-flow:
 	$(MAKE) -j1 place THREADS=$(THREADS)
@@ -347,6 +348,31 @@ eco-wires-test:
 	@mkdir -p $(OWNCHECK)/tests
 	env DATABASE=$(BUILD)/route_eco.odb $(OPENROAD) tests/eco_wires_test.tcl 2>&1 | tee $(OWNCHECK)/tests/eco_wires.log
 	@grep -q "^PASS eco wires test" $(OWNCHECK)/tests/eco_wires.log
+
+# AHB-LITE ERROR ACROSS A FABRIC RESET
+# A directed bench that starts ERROR responses just before the fabric's internal reset takes hold. The sign-off
+# runs it in its coverage and mutant checks but not in its bench check, so it is run here as well, and once on a
+# copy whose internal reset cuts the second ERROR cycle, where it must fail.
+AHB_ERROR_BUILD := build/ahb_error
+.PHONY: ahb-error-test ahb-error-test-fault
+ahb-error-test:
+	@mkdir -p $(AHB_ERROR_BUILD)
+	SIM_OUT=$(AHB_ERROR_BUILD)/sim scripts/sim.sh ahb_error_reset_tb tb/ahb_error_reset_tb.sv > $(AHB_ERROR_BUILD)/bench.log 2>&1 || true
+	@grep -v "^- " $(AHB_ERROR_BUILD)/bench.log | tail -1 | grep -qx "BENCH PASS" || \
+	  { echo "ahb_error_reset_tb did not pass, see $(AHB_ERROR_BUILD)/bench.log"; tail -5 $(AHB_ERROR_BUILD)/bench.log; exit 1; }
+	@grep -v "^- " $(AHB_ERROR_BUILD)/bench.log | tail -2
+
+ahb-error-test-fault:
+	@mkdir -p $(AHB_ERROR_BUILD)/cut
+	python3 tests/cases/ahb_error_cut.py rtl/ahb_slave.sv $(AHB_ERROR_BUILD)/cut/ahb_slave.sv
+	SIM_OUT=$(AHB_ERROR_BUILD)/sim_cut SIM_RTL_DIR=$(AHB_ERROR_BUILD)/cut scripts/sim.sh ahb_error_reset_tb \
+	  tb/ahb_error_reset_tb.sv > $(AHB_ERROR_BUILD)/cut.log 2>&1 || true
+	@if grep -q "^BENCH PASS" $(AHB_ERROR_BUILD)/cut.log; then \
+	  echo "ahb_error_reset_tb passed the copy whose reset cuts the ERROR response"; exit 1; fi
+	@grep -q "^BENCH FAIL: .*ERROR not completed, (0,1) followed by (0,1)" $(AHB_ERROR_BUILD)/cut.log || \
+	  { echo "ahb_error_reset_tb failed but not on the cut ERROR response, see $(AHB_ERROR_BUILD)/cut.log"; exit 1; }
+	@echo "ahb_error_reset_tb failed on the copy whose reset cuts the ERROR response, as it should:"; \
+	  grep "^BENCH FAIL" $(AHB_ERROR_BUILD)/cut.log
 
 # ACCUMULATOR SATURATION
 # A unit bench of the accumulator that drives totals past both limits and back, which the top-level bench

@@ -1,13 +1,13 @@
 #!/bin/bash
 # Usage: scripts/sim.sh BENCH_TOP "BENCH FILES" [plusargs...]
-# Builds the RTL of design.json with the bench in build/sim/BENCH_TOP and runs it once.
+# Builds the RTL of design.json with the bench in build/sim/BENCH_TOP (or SIM_OUT) and runs it once.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 top=$1
 bench_files=$2
 shift 2
 
-out=build/sim/$top
+out=${SIM_OUT:-build/sim/$top}
 mkdir -p "$out/models"
 
 # kit SRAM models, with the write made a plain store
@@ -16,7 +16,11 @@ for ram in fakeram_256x128 fakeram_256x64; do
     "$FLOW_HOME/platforms/asap7/verilog/$ram.v" > "$out/models/$ram.v"
 done
 
+# SIM_RTL_DIR takes each RTL file of that name from another folder, for planted faults
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+if [ -n "${SIM_RTL_DIR:-}" ]; then
+  rtl=$(for file in $rtl; do if [ -f "$SIM_RTL_DIR/$(basename "$file")" ]; then echo "$SIM_RTL_DIR/$(basename "$file")"; else echo "$file"; fi; done)
+fi
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
   -Mdir "$out/obj" -o sim -j 4 --x-initial unique --x-assign unique \

@@ -50,3 +50,8 @@ scheme = "qualified"
 from = ["u_fab_to_core.commit_transfer", "u_fab_to_core.directory_transfer", "u_fab_to_core.dir_read_result",
         "u_ctrl.transfer", "u_status.snapshot"]
 reason = "transfer registers hold still from request to acknowledge, and the receiving side loads them only on its synchronized request"
+
+# AHB-LITE ERROR ACROSS A FABRIC RESET
+[[extra_bench]]
+top = "ahb_error_reset_tb"
+files = ["tb/ahb_error_reset_tb.sv"]
