@@ -11,7 +11,8 @@ Ports
 -----
 
 All ports are synchronous to the clock named in the table. The three clocks
-are mutually asynchronous.
+are mutually asynchronous. The frequencies in the table are the rated ones,
+and the behaviour and the bounds in this note hold at them.
 
 =================== ===== ========= =========================================
 Port                Dir   Clock     Meaning
@@ -320,7 +321,8 @@ Offset  Name           Access Reset     Contents
 0x000   ID             RO     57494350  block identifier
 0x004   CTRL           RW     00001000  [0] KEEP_POSE, [15:8] WALK_LIMIT
 0x008   STATUS         RO/W1C 0         see below
-0x00C   COMMIT         WO     0         writing bit 0 as 1 sends a commit
+0x00C   COMMIT         WO     0         writing bit 0 as 1 sends a commit,
+                                        reads 0
 0x010   POSE0-POSE11   RW     0         R00 R01 R02 T0 R10 R11 R12 T1 R20 R21
  -0x03C                                 R22 T2; R in [19:0], T in [31:0]
 0x040   ORIGIN_X       RW     0         [23:0]
@@ -335,17 +337,24 @@ Offset  Name           Access Reset     Contents
                                         address
 0x064   DIR_DATA_LO    RW     0         entry bits [31:0]
 0x068   DIR_DATA_HI    RW     0         entry bits [63:32]
-0x06C   DIR_CMD        RW     0         write: 1 read, 2 write; read: [0] busy
+0x06C   DIR_CMD        RW     0         write [1:0]: 1 read, 2 write, 0 and 3
+                                        no command; read: [0] busy
 0x070   PASS_COUNT     RO     0         [15:0] result sets sent
 0x074   WALK_ERRORS    RO     0         [15:0] walks ended by WALK_LIMIT
 0x078   FILL_DROPPED   RO     0         [15:0] fill beats dropped
-0x07C   ABORT_COUNT    RO     0         [15:0] transfers abandoned by a reset
+0x07C   ABORT_COUNT    RO     0         [15:0] commits and directory commands
+                                        abandoned by a core reset
 0x080   CONFIG         RO               [3:0] MAC_COLUMNS, [15:8] SCAN_CHAINS
 ======= ============== ====== ========= =======================================
 
 The counters wrap. PASS_COUNT, WALK_ERRORS and FILL_DROPPED are kept in the
-core and are cleared by a core reset. They reach the fabric registers within
-about 20 fabric cycles of the event.
+core and are cleared by a core reset. A count reaches the fabric registers
+at most 16 fabric cycles after the core clock edge of its event (the
+transfer of beat 29, the acceptance of the fill beat that is dropped, or the
+end of the walk), and so does the STATUS bit that the event sets. A fabric
+reset alone sets the fabric copies of the counts and STATUS.POSE_LOADED to 0
+until the core's values reach them again, at most 8 fabric cycles after
+``rst_fab_n`` rises.
 
 STATUS bits:
 
@@ -356,11 +365,15 @@ Bit   Name         Meaning
 1     POSE_LOADED  RO, the core has an active or pending pose
 2     COMMIT_BUSY  RO, a commit is on its way to the core
 3     DIR_BUSY     RO, a directory command is in progress
-8     ABORTED      W1C, a transfer was abandoned because of a reset
+8     ABORTED      W1C, a core reset abandoned a commit or directory command
 9     WALK_ERROR   W1C, a walk ended by WALK_LIMIT
 10    OVERFLOW     W1C, a pass ended with its OVERFLOW flag set
 11    FILL_LOST    W1C, a fill beat was dropped
 ===== ============ =========================================================
+
+A write of 1 clears a W1C bit only for the events that reached the fabric
+before the data phase of the write. An event that reaches the fabric in that
+data phase, or later, sets the bit again.
 
 Software access
 ---------------
@@ -376,8 +389,11 @@ except as follows. An ERROR response takes two cycles, as AHB-Lite requires.
 - While DIR_BUSY is 1, a write to DIR_INDEX, DIR_DATA_LO, DIR_DATA_HI or
   DIR_CMD gets ERROR and has no effect.
 - While CORE_RESET is 1, a write to COMMIT or DIR_CMD gets ERROR.
-- A write to CTRL is never refused. Its value reaches the core within about
-  20 core cycles, and it is sent again after every core reset.
+- A write to CTRL is never refused. Its value applies to every walk that
+  starts 8 or more core cycles after the data phase of the write ends, or 28
+  or more when it waits for an earlier CTRL value that is still crossing. It
+  is sent again after every core reset and every fabric reset, and after
+  either reset it reaches the core before any commit.
 - A transfer whose data phase meets the internal reset of the fabric side,
   which lasts a few cycles after ``rst_fab_n`` rises, gets wait states and is
   carried out once the reset has ended. A transfer addressed after
@@ -385,9 +401,13 @@ except as follows. An ERROR response takes two cycles, as AHB-Lite requires.
   after four wait states ends with OKAY in the next cycle and has no effect,
   which happens only to a transfer addressed while ``rst_fab_n`` is low.
 
+COMMIT_BUSY and DIR_BUSY read 1 from the transfer after the write that starts
+them, so the refusals above apply from that transfer on.
+
 A COMMIT write copies the pose and settings registers and the next sequence
 number into the transfer, so later writes to them never change a commit in
-flight. POSE_SEQ counts commits from 1 after a fabric reset.
+flight. POSE_SEQ counts commits from 1 after a fabric reset and wraps from
+65535 to 0.
 
 Directory commands
 ~~~~~~~~~~~~~~~~~~
@@ -401,14 +421,20 @@ A command is ordered with the points. There is one point in the stream at
 which it takes effect: every earlier point has finished all its brick
 look-ups and its pool read with the old directory, and every later point uses
 the new one. The boundary is drawn where points enter brick resolve, and
-up to eight points taken at ``pt_*`` can still be in the point input and the
-transform at that time. So the point lies between the point taken eight
-before the last one taken when DIR_CMD was written, and the last one taken
-when busy returns to 0. A write also waits for every
-fill beat accepted before it to be written to the pool. So when busy returns
-to 0 after a write, no point in flight can still read the slot that the old
-entry named, and software can refill it. A command never waits for
-``res_ready``.
+the points that are still in the point input and the transform at that time
+may fall on either side. Number the points in the order in which they are
+taken, and let n be the last one taken when the data phase of the DIR_CMD
+write ends. Points up to n - 9 use the old directory, points taken after
+busy reads 0 use the new one, and the points between may use either, with
+one boundary.
+
+The command reaches the core at most 12 core cycles after the data phase of
+the DIR_CMD write ends. It waits until every fill beat accepted before then
+has been written to the pool, and later beats wait for the command. So when
+busy returns to 0 after a write, no point in flight can still read the slot
+that the old entry named. Software starts a refill of that slot only once
+busy reads 0, because beats accepted before the command reaches the core are
+written ahead of it. A command never waits for ``res_ready``.
 
 Outcomes where requests meet
 ----------------------------
@@ -419,8 +445,8 @@ Requests                         Outcome
 directory command and walks      the command waits for the walk in flight and
                                  takes effect between two points, as above
 directory command and fills      a command waits for every fill beat accepted
-                                 before it, and later beats wait for the
-                                 command
+                                 before it reaches the core, and later beats
+                                 wait for the command
 fill data beat and point read,   the point read goes first and the data beat
 one bank                         waits
 pose commit and pass end         a commit applies from the next head that
@@ -446,25 +472,28 @@ reset ports act directly, so the tester controls reset.
 ``rst_core_n`` alone clears the core pipeline, the pending and active pose,
 the recent-brick table, the fill framing, the totals and the core counters.
 The SRAM contents, and so the directory and the brick pool, are kept. A
-result set in progress is lost. The fabric registers are kept. A fabric
-transfer pending at the time is abandoned, STATUS.ABORTED is set and
-ABORT_COUNT counts one. Whether a commit or directory write that was
-abandoned had taken effect is not reported, but it took effect whole or not
-at all. While the core is in reset, ``pt_ready`` and ``fill_ready`` are low
-and ``res_valid`` is low.
+result set in progress is lost. The fabric registers are kept. Each commit
+or directory command pending at the time is abandoned, sets STATUS.ABORTED
+and counts one in ABORT_COUNT. A CTRL value in flight is sent again and is
+not counted. Whether a commit or directory write that was abandoned had
+taken effect is not reported, but it took effect whole or not at all. An
+abandoned directory read leaves DIR_DATA_LO and DIR_DATA_HI unchanged. While
+the core is in reset, ``pt_ready`` and ``fill_ready`` are low and
+``res_valid`` is low.
 
-``rst_fab_n`` alone resets the fabric registers and clears STATUS, POSE_SEQ
-and ABORT_COUNT. The core keeps running with its active and pending pose and
-its CTRL values until CTRL is sent again. A transfer in flight is abandoned
-with the same whole-or-nothing rule, because the transfer payload is held in
-registers that a reset does not change.
+``rst_fab_n`` alone resets the fabric registers, CTRL among them, and clears
+STATUS, POSE_SEQ and ABORT_COUNT. The core keeps its active and pending pose,
+and CTRL's reset value is sent to it when the reset ends. A transfer in
+flight is abandoned with the same whole-or-nothing rule, because the transfer
+payload is held in registers that a reset does not change.
 
 The NoC stages have no reset.
 
-Each reset must be held low for at least 16 cycles of ``clk_fab`` (40 ns)
-with all three clocks running, which covers both synchronizers, the other
-side's view of the reset and the clearing of every handshake. Both resets may
-be asserted together, in any order and at any time.
+Each reset must be held low for at least 16 cycles of ``clk_fab`` and 16
+cycles of ``clk_core`` (40 ns at the rated frequencies), with both clocks
+running. This covers both synchronizers, the other side's view of the reset
+and the clearing of every handshake. ``clk_noc`` is not needed. Both resets
+may be asserted together, in any order and at any time.
 
 NoC pass-through
 ----------------
@@ -477,9 +506,18 @@ or credit is lost around a reset.
 Throughput
 ----------
 
-The accumulator takes one point every 28/N cycles, where N is
-``MAC_COLUMNS`` (CONFIG[3:0]). Every other unit sustains at least one point
-every two cycles when the bricks are in the recent-brick table, and the read
-buffer ahead of the interpolator absorbs points that need several look-ups.
-With every brick resident and neither link stalled, the rate in the middle of
-a long pass is within 2% of 1000 N / 28 points per microsecond at 1 GHz.
+The accumulator takes one accepted point every 28/N cycles, where N is
+``MAC_COLUMNS`` (CONFIG[3:0]). A rejected point issues no products. The
+accumulator takes it in one cycle while an accepted point issues its
+products, so it takes no accumulator time. Only when no accepted point is in
+progress, as at the start of a pass, does it delay the next accepted point,
+by one cycle. Every other unit sustains at least one point every two cycles
+when the bricks are in the recent-brick table, and the read buffer ahead of
+the interpolator absorbs points that need several look-ups. With every brick
+resident and neither link stalled, the rate in the middle of a long pass is
+within 2% of 1000 N / 28 points per microsecond at 1 GHz.
+
+At the end of a pass the accumulator stops until beat 29 has been taken, and
+the first products of the next pass issue two cycles after that. At N = 4,
+with ``res_ready`` high, this adds 35 cycles to the MAC time of the pass's
+points, and more when ``res_ready`` holds the result beats back.

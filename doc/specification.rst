@@ -43,7 +43,8 @@ crossings                    four-phase fab/core transfers, CTRL path
 NoC pass-through             two stages each way on ``clk_noc``
 ============================ ===============================================
 
-A point costs 28/N cycles in the accumulator, where N is ``MAC_COLUMNS``.
+An accepted point costs 28/N cycles in the accumulator, where N is
+``MAC_COLUMNS``.
 Every unit upstream sustains a point every two cycles when its bricks hit in
 the recent-brick table, so the MAC columns set the rate. While resolve works
 on a point that needs two to eight look-ups, the accumulator is fed from the
@@ -91,8 +92,8 @@ boundaries. The operands of each column are registered after the select, the
 column multiplies the two 22-bit signed values into carry-save form in the
 next stage, and the total's saturating 64-bit add takes a third, which also
 completes the product. After the last point of a pass the result output
-sends 30 beats, and the MAC stage stalls until the totals are cleared, which
-costs about 30 cycles a pass.
+sends 30 beats, and the MAC stage stalls until the totals are cleared. The
+interface note (Waiuku-ICP interface, Throughput) gives the cost a pass.
 
 The totals are held in place, so entry i holds the total of product i. A
 one-hot register points at the N entries that the next group adds into and
@@ -156,17 +157,30 @@ crossing registers without reset are the exception, since those registers
 must keep a payload that the other side may still be sampling. In test mode
 the reset ports act directly.
 
+The AHB-Lite slave completes an ERROR response that has begun whatever the
+fabric's internal reset does: its second cycle drives HREADYOUT high. Release
+1.4 changed the slave to do so. The reason is the failing case of the
+directed bench ``ahb_error_reset_tb``, in which ``rst_fab_n`` falls just
+before an ERROR's first cycle and the internal reset then held HREADYOUT low
+in the second.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset must cover its own synchronizer, the other domain's view of it and
-the handshakes that it abandons. The slowest path is a core reset seen from
-the fabric: 3 to 4 core cycles to enter the core (the two-flop synchronizer
-and the unit copy), then 2 to 3 fabric cycles (7.5 ns) for the fabric to see
-it, then one fabric cycle to drop a pending request and 2 to 3 core cycles
-for that to return. That is about 7 fabric cycles. We set the minimum at 16
-cycles of ``clk_fab`` (40 ns) for both resets, which leaves more than a
-factor of two.
+the handshakes that it abandons. The two-flop synchronizer and the unit copy
+delay both edges of a reset alike, by two to three cycles of its own clock,
+so the synchronized reset lasts at least the port's low time less one cycle.
+The slowest path is a core reset seen from the fabric. Within the
+synchronized reset the fabric must see it (at most two fabric cycles) and
+drop a pending request (one fabric cycle), and the core must see that
+request low (at most two core cycles). The port must therefore be low for at
+least 3 core and 3 fabric cycles. A fabric reset needs the same with the
+clocks exchanged, because the core must see it and drop the status request,
+and the fabric must see that request low, before the fabric reset ends. We
+set the minimum at 16 cycles of each clock for both resets. Whatever the
+ratio of the clocks, that is at least 8 core cycles plus 8 fabric cycles,
+which leaves more than a factor of two.
 
 Scan and test
 ~~~~~~~~~~~~~

@@ -10,9 +10,17 @@ The change
 ----------
 
 Bit 3 of the result stream's status beat, reserved and 0 until now, becomes
-WITHDRAWN. It is set when a point offered on ``pt_*`` is withdrawn before it
-is taken (``pt_valid`` falls while ``pt_ready`` is low), is reported in the
-next status beat and clears when that beat is pushed. It is a fix of the
+WITHDRAWN. It reports a point offered on ``pt_*`` and withdrawn before it is
+taken, that is, ``pt_valid`` high and ``pt_ready`` low in one cycle and
+``pt_valid`` low in the next, which we count as cycle 0. The status beat
+(beat 29) of the first pass whose beat 28 is first offered on ``res_*`` in
+cycle 2 or later reports it, and later status beats read 0 until the next
+withdrawal. The boundary is exact: a pass whose beat 28 is first offered in
+cycle 1 or earlier does not report it, and the next pass does. A core reset
+clears the flag, and with it any withdrawal not yet reported. This follows
+from the patch, and a short simulation of the patched RTL, with ``pt_valid``
+lowered in each cycle from beat 22 of a pass to the cycle after its beat 29,
+gave the same boundary. It is a fix of the
 kind that a metal-only ECO carries: a sticky flag in the core's control
 logic, three flops and about a dozen gates. The locked cases never withdraw
 a point, since the bench keeps to the valid/ready rule, so they expect the
@@ -57,27 +65,27 @@ cones took 13 spare gates (five ``INVx2``, four ``NAND2xp5``, two
 one ``BUFx2``. Spares used (distance from the centroid of the pins that each
 serves, or for a new register from its unit's registers):
 
-================================================ ======================== =========
-Patch item                                       Spare                    um
-================================================ ======================== =========
-``u_result.flag_withdrawn``                      ``spare_flop_clk_core_6``    7.32
-``u_input.offer_waiting``                        ``spare_flop_clk_core_13``  10.11
-``u_input.withdrawn``                            ``spare_flop_clk_core_12``  46.97
-eco_g8 (NAND3)                                   ``spare_g60_nand3xp33_0``    6.41
-eco_g4 (NAND3)                                   ``spare_g11_nand3xp33_0``    6.77
-eco_g7 (NOR3)                                    ``spare_g52_nor3xp33_0``    12.03
-eco_g1 (NAND2)                                   ``spare_g11_nand2xp5_0``     9.23
-eco_g2 (INV)                                     ``spare_g11_invx2_1``       13.56
-eco_g3 (NAND2)                                   ``spare_g4_nand2xp5_0``      2.38
-eco_g5 (INV)                                     ``spare_g11_invx2_0``       16.25
-eco_g6 (NAND2)                                   ``spare_g3_nand2xp5_0``     37.93
-eco_g10 (NAND2)                                  ``spare_g23_nand2xp5_0``    20.76
-eco_g11 (INV)                                    ``spare_g23_invx2_1``       16.20
-eco_g0 (INV)                                     ``spare_g4_invx2_0``        14.04
-eco_g9 (INV)                                     ``spare_g52_invx2_0``       11.83
-eco_g12 (AOI21)                                  ``spare_g29_aoi21xp5_0``    18.79
-eco_hold_r1_0 (hold buffer, BUF)                 ``spare_g60_bufx2_0``        3.05
-================================================ ======================== =========
+================================================ =========================== ======
+Patch item                                       Spare                           um
+================================================ =========================== ======
+``u_result.flag_withdrawn``                      ``spare_flop_clk_core_6``     7.32
+``u_input.offer_waiting``                        ``spare_flop_clk_core_13``   10.11
+``u_input.withdrawn``                            ``spare_flop_clk_core_12``   46.97
+eco_g8 (NAND3)                                   ``spare_g60_nand3xp33_0``     6.41
+eco_g4 (NAND3)                                   ``spare_g11_nand3xp33_0``     6.77
+eco_g7 (NOR3)                                    ``spare_g52_nor3xp33_0``     12.03
+eco_g1 (NAND2)                                   ``spare_g11_nand2xp5_0``      9.23
+eco_g2 (INV)                                     ``spare_g11_invx2_1``        13.56
+eco_g3 (NAND2)                                   ``spare_g4_nand2xp5_0``       2.38
+eco_g5 (INV)                                     ``spare_g11_invx2_0``        16.25
+eco_g6 (NAND2)                                   ``spare_g3_nand2xp5_0``      37.93
+eco_g10 (NAND2)                                  ``spare_g23_nand2xp5_0``     20.76
+eco_g11 (INV)                                    ``spare_g23_invx2_1``        16.20
+eco_g0 (INV)                                     ``spare_g4_invx2_0``         14.04
+eco_g9 (INV)                                     ``spare_g52_invx2_0``        11.83
+eco_g12 (AOI21)                                  ``spare_g29_aoi21xp5_0``     18.79
+eco_hold_r1_0 (hold buffer, BUF)                 ``spare_g60_bufx2_0``         3.05
+================================================ =========================== ======
 
 The first round missed hold by 6.4 ps from ``pt_valid`` to
 ``spare_flop_clk_core_12/D`` at FF; the stage put the spare buffer ahead of

@@ -158,7 +158,7 @@ the row says otherwise; 1.2's figure (run r26) follows in brackets where
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us | sign-off bench |
+| Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us, accepted and rejected points counted | sign-off bench |
 | Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7%, branches 96.8%; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
 | Setup at SS, extracted (func) | 0 ps | +24.0 ps (1.2: +21.5) | sign-off |
