@@ -116,17 +116,18 @@ entry, and is clamped where it is read, so the clamp's 64-bit select is off
 the end of the add. The clamp of each column is registered one group ahead
 from the next N entries, which the current group never writes.
 
-The select copies are two one-dimensional arrays, one for the low and one
-for the high half of the columns, and a block's saturation flags are one
-vector. Run r19 failed the sign-off's comparison of the final netlist with
-the RTL because the copies were one two-dimensional array: synthesis and
-the comparison flattened it to register names that collide with different
-meanings (synthesis ``total_at[0..1][0..27]``, the comparison
-``total_at[0..3][0..13]``), so wrong pairs were compared and 2,165
-registers' next states differed. The function is unchanged: the bench and
-the accumulator's unit bench pass on both forms, and the comparison of the
-new RTL with its synthesized netlist passes (a sign-off ``rtl`` run on the
-synthesis of the change, on the floorplan database).
+Each column's two select copies sit in a generate block of their own
+(``g_select[c].at_low`` and ``at_high``), and a block's saturation flags are
+one vector. The copies of all columns are equal in function, so the
+sign-off's comparison of the final netlist with the RTL can pair them only
+by name, and their flops must carry names with one meaning. As arrays of
+copies they did not: run r19 failed that comparison with a two-dimensional
+array, and run r28 (the release 1.4 candidate) with two one-dimensional
+arrays, whose 28 bits synthesis named ``total_at_low[0..1][0..13]``; 1,416
+registers' next states then differed. The function is unchanged: the bench
+passes on every form, and the comparison of the generate form with its
+synthesized netlist passes (a sign-off ``rtl`` run on the synthesis of the
+change, on the floorplan database).
 
 Clocks and resets
 -----------------
