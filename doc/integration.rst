@@ -55,10 +55,12 @@ the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
 later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
 and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again for
-r26 or r27). The README's insertion (252.5 to 315.9 ps at SS for run r27), which
-judges the specification's 350 ps limit, is the project's figures script:
-each sink's late arrival, with that driver at the port and the
-constraints' 5% late derate. Balance the chip-level tree to the figures
+r26 or r27). The project's figures script judges the specification's 80 ps
+skew and 350 ps insertion limits on each sink's late arrival, with that
+driver at the port and the constraints' 5% late derate: 79.1 ps and 260.2
+to 339.3 ps at SS on run r28, the release 1.4 candidate, whose layout is
+not released. Release 1.3's script took the midpoint there instead (252.5
+to 315.9 ps for run r27, and the earlier releases' figures below). Balance the chip-level tree to the figures
 here, which match the Liberty views. Release 1.2 (run r26) gave
 236.7/271.4/298.9 ps at SS here and 250.7 to 312.8 ps in the figures
 script; release 1.1 (run r24) gave

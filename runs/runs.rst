@@ -39,6 +39,7 @@ dev1   GDS (trial)    c0aa524   74,653       n/a        n/a        n/a     0    
 r27    release        c0aa524   74,653       +24.0      0          +3.9    0         0         47,703    2,204
 eco1   ECO sign-off   268c1b2   74,653       +24.0      0          +3.9    0         2         47,703    2,204
 eco2   ECO sign-off   ae28f35   74,653       +24.0      0          +3.9    0         2         47,703    2,204
+r28    sign-off       bc0c4ff   74,477       +12.4      0          +3.1    0         0         47,703    2,215
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -74,3 +75,7 @@ forms were tried on it. Run r27 is release 1.3: ``make signoff`` of c0aa524 from
 were run again after commit 7470d09 (``eco_1_3.rst``). Run eco1 is the trial ECO on r27's database, from a
 clean clone of 268c1b2; its cell count is the base's, since it adds none. Run eco2 is the same trial with the
 stage of ae28f35, in the working tree's build folder (``eco_trial_1_3.rst``).
+Run r28 is the release 1.4 candidate: ``make signoff`` of bc0c4ff from a clean clone on a replaced machine, which
+failed the sign-off's ``rtl`` and ``record`` checks (``r28_candidate.rst``). Its cell count is the figures script's,
+which counts fill and taps out; its DRC column is the sign-off's, since the ECO route's detailed router left two
+M2 shorts in its own report on nets of two hold buffers, where the sign-off's routing and DRC checks found none.

@@ -97,12 +97,14 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[string match ICG* [[[$pin instance] cell] name]]} continue
   lappend sinks $pin
 }
+# Skew and insertion are judged on each sink's late arrival of the rising edge. The sign-off helper's
+# at_vertex gives the midpoint of early and late, which is about 5% early at SS.
 set arrivals [dict create]
 foreach pin $sinks {
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-    dict for {corner time} $corners {
-      dict lappend arrivals $clock $corner [list [sta::time_sta_ui $time] [get_full_name $pin]]
-    }
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$edge ne "rise"} continue
+    dict lappend arrivals $clock $corner [list [sta::time_sta_ui $time] [get_full_name $pin]]
   }
 }
 foreach clock {clk_core clk_fab clk_noc} {
@@ -122,7 +124,7 @@ foreach clock {clk_core clk_fab clk_noc} {
     }
     lassign [lindex $found 0] earliest earliest_pin
     lassign [lindex $found end] latest latest_pin
-    set label [format "%s at %s: skew %.1f ps over %d sinks, insertion %.1f to %.1f ps, from %s to %s" $clock \
+    set label [format "%s at %s: late arrival skew %.1f ps over %d sinks, insertion %.1f to %.1f ps, from %s to %s" $clock \
       [dict get {slow SS fast FF} $corner] [expr {$latest - $earliest}] [llength $found] $earliest $latest \
       $earliest_pin $latest_pin]
     if {$clock eq "clk_core" && $corner eq "slow"} {
@@ -135,7 +137,8 @@ foreach clock {clk_core clk_fab clk_noc} {
 }
 
 # PORT REGISTERS
-# The first or last register of each interface's ports, within port_spread_limit of their mean at SS
+# The first or last register of each interface's ports, within port_spread_limit of their mean at SS. These are
+# taken midway between early and late arrival, the basis of the sign-off's port budgets.
 set register_pins [dict create]
 foreach pin $sinks {
   dict set register_pins [get_full_name [$pin instance]] $pin

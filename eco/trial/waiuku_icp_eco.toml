@@ -17,8 +17,8 @@ gds = "$build/final.gds"
 start = "$base/final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_flop_clk_core_*", "u_core.u_accumulate.u_result.flag_withdrawn*", "u_core.u_front.u_input.offer_waiting*",
-          "u_core.u_front.u_input.withdrawn*"]
+except = ["spare_flop_clk_core_6", "spare_flop_clk_core_12", "spare_flop_clk_core_13", "u_core.u_accumulate.u_result.flag_withdrawn*",
+          "u_core.u_front.u_input.offer_waiting*", "u_core.u_front.u_input.withdrawn*"]
 reason = "the trial change is built from spare cells of the released base and routed in metal only; the spare flops that it takes into use carry their registers' names"
 
 # WITHDRAWN OFFERS
@@ -27,15 +27,13 @@ top = "withdrawn_point_tb"
 files = ["eco/trial/withdrawn_point_tb.sv"]
 
 # NO CELL ADDED, MOVED OR REMOVED
-# The three spare flops taken into use carry their registers' names, which these figures count as three cells
-# removed and three added; the frozen base layers hold the same cells in the same places
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 0
 
 [[goal]]
 figure = "cells_moved"
