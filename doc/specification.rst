@@ -124,8 +124,8 @@ by name, and their flops must carry names with one meaning. As arrays of
 copies they did not: run r19 failed that comparison with a two-dimensional
 array, and run r28 (the release 1.4 candidate) with two one-dimensional
 arrays, whose 28 bits synthesis named ``total_at_low[0..1][0..13]``; 1,416
-registers' next states then differed. The function is unchanged: the bench
-passes on every form, and the comparison of the generate form with its
+registers' next states then differed. The function is unchanged: the bench and
+the accumulator's unit bench pass on every form, and the comparison of the generate form with its
 synthesized netlist passes (a sign-off ``rtl`` run on the synthesis of the
 change, on the floorplan database).
 

@@ -54,6 +54,13 @@ database:
   INFO clk_core at FF: late arrival skew 49.3 ps, insertion 157.7 to 206.9 ps
 
 Both limits hold, with 0.9 ps of skew and 10.7 ps of insertion to spare.
+Release 1.3's script gives 72.9 ps and 241.5 to 314.4 ps on the same
+database, so the late arrival is 6.2 ps more skew and 24.9 ps more
+insertion. With the insertion limit set to 330 ps in a scratch copy, the
+new script failed on r28 ("FAIL clk_core at SS: late arrival skew 79.1 ps
+..., insertion 260.2 to 339.3 ps", exit 2) and release 1.3's passed, which
+shows the check judging the late arrival. No test of this stands in the
+repository.
 The port registers are still judged at the midpoint, which is the basis of
 the sign-off's port budgets. All five interfaces are within 14.6 ps of
 their mean (limit 30). ``make check-rules`` on r28 passed: no trunk wire
@@ -85,8 +92,10 @@ copies depends on the rest of the netlist.
 
 Commit 5451b54 holds each column's copies in a generate block of their own
 (``g_select[c].at_low``, ``at_high``), so that their flops carry names with
-one meaning. On its synthesis and floorplan the RTL comparison passes; see
-the results below. The layout of that RTL is the next run.
+one meaning. On its synthesis and floorplan, ``signoff run --only rtl``
+passes (6 of 6). ``--only design,bench,coverage,mutants`` passes with the
+same four surviving mutants, and ``make accumulator-test`` passes. The
+layout of that RTL is the next run.
 
 What was not run
 ----------------
