@@ -30,10 +30,11 @@ checks passed and `rtl` and `record` failed (`runs/r28_candidate.rst`).
 The RTL comparison paired the accumulator's equal select copies wrongly,
 because synthesis renumbered the bits of their array. Commit 5451b54
 declares each column's copies in a block of their own, and the comparison
-passes on that RTL's synthesis; its layout has not been built. Both stand
-open in `signoff/pending` (`rtl`, `eco_trial`).
+passes on that RTL's synthesis; its layout has not been built. The RTL
+comparison stands open in `signoff/pending` (`rtl`), as does the trial ECO
+(`eco_trial`), which waits for a released 1.4 base.
 
-Run r27,
+Release 1.3's build, run r27,
 `make signoff` on 8 threads of commit c0aa524 from a clean checkout with
 an empty build folder beside the locked limits, gave SIGNOFF PASS with 29
 checks passed, the three goals and the record among them: cell area
