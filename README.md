@@ -269,7 +269,9 @@ while run r26's ECO and sign-off shared the machine, and one of commit
 (18 min 41 s; placement 808 s). Release 1.3 adds the spare check and the
 stamp test to the checks after placement; a dry run of commit e4f5958
 (release 1.3) passed in 1,101 s (18 min 21 s) while the release run and an
-ECO run shared the machine.
+ECO run shared the machine. A dry run of commit 51a2e9a, which adds the
+directed bench of ERROR responses to the function part, passed in 1,228 s
+(20 min 28 s), alone on a replaced machine.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
