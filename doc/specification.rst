@@ -355,6 +355,15 @@ and the router leaves a net without guides as it is, so the trunks reach
 the final database as the trunk stage routed them. Leaf nets, from the
 leaf drivers to the registers, are routed on M2 to M5. The port-register balance after the tree may add a buffer to a leaf
 net that holds a port register, and that leaf then has one stage more.
+The same step lifts the early tail of ``clk_core``: a leaf or clock gate
+whose earliest sink lies more than 62 ps below the latest sink of the
+clock gets a delay buffer, round by round, as long as its own latest sink
+stays within 3 ps of that latest sink. Skew is judged on each sink's late
+arrival, and run r28's tree gave 79.1 ps against the 80 ps limit, set by
+ten sinks below 272 ps. The tree stage of run r28's placed database with
+this step (run r29t) added 41 delay buffers in place of 19 and estimated
+61.6 ps of skew in place of 77.7 ps, with 1,873 hold buffers in place of
+1,902 and setup slack of 17.8 ps in place of 19.0 ps.
 
 Budget
 ~~~~~~

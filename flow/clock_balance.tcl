@@ -127,8 +127,9 @@ proc remove_delay_buffers {} {
 # DELAY STAGES IN
 # Each round adds one buffer at every point whose earliest sink is below the window, unless its latest sink
 # would then pass the target. A gate gets a small buffer on its clock pin, a leaf a buffer between its driver
-# and its sinks.
-proc balance_round {sinks target window step_estimate} {
+# and its sinks. With the scope "ports", port points are held below the latest port register and the other
+# points only lifted out of the tail below the whole clock's latest sink (balance_tail_target).
+proc balance_round {sinks port_target window step_estimate} {
   set block [ord::get_db_block]
   set points [point_latencies $sinks]
   set added 0
@@ -136,8 +137,16 @@ proc balance_round {sinks target window step_estimate} {
     set earliest [tcl::mathfunc::min {*}$latencies]
     set latest [tcl::mathfunc::max {*}$latencies]
     lassign $point kind name
-    if {$::balance_scope eq "ports" && ![dict exists $::port_points $point]} continue
-    set floor [expr {$target - ([dict exists $::port_points $point] ? $::balance_port_window : $window)}]
+    set target $port_target
+    if {[dict exists $::port_points $point]} {
+      set floor [expr {$target - $::balance_port_window}]
+    } elseif {$::balance_scope eq "all"} {
+      set floor [expr {$target - $window}]
+    } else {
+      # Outside the port branches only the early tail is lifted, towards the latest sink of the whole clock
+      set target $::balance_tail_target
+      set floor [expr {$target - $::balance_tail_window}]
+    }
     if {$earliest >= $floor} continue
     set step [expr {[dict exists $step_estimate $kind] ? [dict get $step_estimate $kind] : 20.0}]
     if {$latest + $step > $target + $::balance_overshoot} continue

@@ -119,11 +119,12 @@ lassign [latency_summary "before balance" $sinks] earliest latest
 set port_points [port_points $sinks $port_interfaces]
 puts "[dict size $port_points] balance points hold port registers"
 set target $latest
+set balance_tail_target $latest
 if {$balance_scope eq "ports"} {
   set target [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter [point_latencies $sinks] script {point latencies} {
     dict exists $port_points $point}]]]]
 }
-puts [format "balance target %.1f ps" $target]
+puts [format "balance target %.1f ps, tail below %.1f ps lifted" $target [expr {$latest - $balance_tail_window}]]
 set balance_index 0
 set step_estimate [dict create gate 18.0 leaf 25.0]
 for {set round 1} {$round <= $balance_rounds} {incr round} {

@@ -61,6 +61,11 @@ set balance_scope ports
 set balance_rounds 8
 set balance_window 45.0
 set balance_port_window 20.0
+# The rest of the tree keeps its own balance, but a point whose earliest sink lies more than the tail window
+# below the latest sink is delayed towards it. Skew at sign-off is judged on late arrival at SS, which on run
+# r28's tree was 79.1 ps against the 80 ps limit, set by a few early leaves (10 sinks below 272 ps, the latest
+# 339.3 ps); its clock stage estimated 77.7 ps. The window leaves about 15 ps for the late derate and extraction.
+set balance_tail_window 62.0
 set balance_overshoot 3.0
 set balance_gate_buffer BUFx2_ASAP7_75t_L
 set balance_leaf_buffer BUFx8_ASAP7_75t_L
