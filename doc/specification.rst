@@ -116,18 +116,31 @@ entry, and is clamped where it is read, so the clamp's 64-bit select is off
 the end of the add. The clamp of each column is registered one group ahead
 from the next N entries, which the current group never writes.
 
-Each column's two select copies sit in a generate block of their own
-(``g_select[c].at_low`` and ``at_high``), and a block's saturation flags are
-one vector. The copies of all columns are equal in function, so the
-sign-off's comparison of the final netlist with the RTL can pair them only
-by name, and their flops must carry names with one meaning. As arrays of
-copies they did not: run r19 failed that comparison with a two-dimensional
-array, and run r28 (the release 1.4 candidate) with two one-dimensional
-arrays, whose 28 bits synthesis named ``total_at_low[0..1][0..13]``; 1,416
-registers' next states then differed. The function is unchanged: the bench and
-the accumulator's unit bench pass on every form, and the comparison of the generate form with its
-synthesized netlist passes (a sign-off ``rtl`` run on the synthesis of the
-change, on the floorplan database).
+The select copies are two one-dimensional arrays, one for the low and one
+for the high half of the columns, and a block's saturation flags are one
+vector. The copies of all columns are equal in function, so the sign-off's
+comparison of the final netlist with the RTL can pair them only by name,
+and their flops must carry their registers' names. Run r19 failed that
+comparison with a two-dimensional array. Run r28 (the release 1.4
+candidate) failed it with the two arrays, because memory inference packs
+``total_at_low`` into two 14-bit words, whose flops came out as
+``total_at_low[0..1][0..13]``; 1,416 registers' next states then
+differed. Synthesis now names each flop of a widened array after its
+register (word w, bit b of 7-bit elements in 14-bit words is element
+2w + b / 7, bit b mod 7), after mapping, so the mapped logic is the same
+as without the names. On the synthesis of this RTL the comparison passes
+(a sign-off ``rtl`` run on the synthesis and floorplan databases, 6 of 6),
+and the netlist is cell for cell run r28's (9,239.0 um2).
+
+Between runs r28 and r29 the copies sat in a generate block a column
+instead, which the comparison also passed. That RTL was taken back: run
+r29's synthesis of it gave 9,372.7 um2 of cells in place of 9,239.0,
+131.7 of them in the jacobian's three multipliers, whose RTL had not
+changed, and its placement missed setup by 45.4 ps where run r28's met it
+by 17.3 ps. Its cell area after global routing, 11,409.4 um2, was above
+the 11,300 um2 goal. The mapper's result for a unit varies with the order
+of the netlist that it reads, and a change of names elsewhere changes
+that order.
 
 Clocks and resets
 -----------------

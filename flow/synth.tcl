@@ -51,6 +51,32 @@ foreach lib $slow_libs {
 abc -D $synth_period_ps -script $abc_script -constr $constraints_file {*}$lib_args {*}$dont_use_args
 opt_clean -purge
 
+# WIDENED ARRAYS
+# Memory inference packs some register arrays into wider words, and their flops then carry the word's index
+# and bit. Each such flop is named here after its register of the RTL: word w, bit b of an array whose
+# elements are n bits wide is element w * (word width / n) + b / n, bit b % n. The renaming comes after
+# mapping, so that the mapped logic is the same as without it.
+foreach {module array elements element_width word_width} $synth_widened_arrays {
+  yosys cd $module
+  set renamed {}
+  foreach line [split [tee -q -s result.string select -list "c:${array}\\\[*"] "\n"] {
+    set name [lindex [split $line /] end]
+    if {![regexp "^[string map {[ \\[ ] \\]} $array]\\\[(\\d+)\\\]\\\[(\\d+)\\\](.*)\$" $name -> word bit suffix]} continue
+    set element [expr {$word * ($word_width / $element_width) + $bit / $element_width}]
+    lappend renamed [list $name "${array}\[$element\]\[[expr {$bit % $element_width}]\]$suffix"]
+  }
+  if {[llength $renamed] != $elements * $element_width} {
+    error "widened array $array of $module: [llength $renamed] flops found, not [expr {$elements * $element_width}]"
+  }
+  foreach pair $renamed {
+    yosys rename [lindex $pair 0] "[lindex $pair 0]\$widened"
+  }
+  foreach pair $renamed {
+    yosys rename "[lindex $pair 0]\$widened" [lindex $pair 1]
+  }
+  yosys cd ..
+}
+
 # UNIT LIST
 # The front end names each instance's module after its path (module$top.path), which gives the unit tree
 set units {}

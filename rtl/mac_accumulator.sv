@@ -370,25 +370,17 @@ module mac_accumulator
 
   // The select is held in a copy for each half of each column. One copy
   // reached 256 select inputs spread over all columns, and its buffer tree
-  // was the worst path after placement. Each column's copies are declared in
-  // a block of their own, since synthesis renumbered the bits of an array of
-  // copies and the RTL comparison then paired the equal copies wrongly.
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_select
-    logic [BLOCKS-1:0] at_low;
-    logic [BLOCKS-1:0] at_high;
-
-    always_ff @(posedge clk) begin
+  // was the worst path after placement.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
       if (reset) begin
-        at_low <= BLOCKS'(1);
-        at_high <= BLOCKS'(1);
+        total_at_low[c] <= BLOCKS'(1);
+        total_at_high[c] <= BLOCKS'(1);
       end else if (total_turn) begin
-        at_low <= {at_low[BLOCKS-STEP-1:0], at_low[BLOCKS-1:BLOCKS-STEP]};
-        at_high <= {at_high[BLOCKS-STEP-1:0], at_high[BLOCKS-1:BLOCKS-STEP]};
+        total_at_low[c] <= {total_at_low[c][BLOCKS-STEP-1:0], total_at_low[c][BLOCKS-1:BLOCKS-STEP]};
+        total_at_high[c] <= {total_at_high[c][BLOCKS-STEP-1:0], total_at_high[c][BLOCKS-1:BLOCKS-STEP]};
       end
     end
-
-    assign total_at_low[c] = at_low;
-    assign total_at_high[c] = at_high;
   end
 
   // Column select

@@ -20,3 +20,8 @@ set unit_skip {clock_gate sync_2ff}
 set abc_script "+&get -n;&st;&dch;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
 # Synthesis maps to LVT and RVT only, and SLVT is left to timing repair, so its share stays under 35%
 set synth_vt_flavours {L R}
+# Arrays that memory inference widens: module, array, its elements, element width, word width. The accumulator's four 7-bit
+# select copies come out as two 14-bit words.
+set synth_widened_arrays {
+  mac_accumulator$waiuku_icp.u_core.u_accumulate.u_accumulator total_at_low 4 7 14
+}
