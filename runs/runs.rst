@@ -40,6 +40,8 @@ r27    release        c0aa524   74,653       +24.0      0          +3.9    0    
 eco1   ECO sign-off   268c1b2   74,653       +24.0      0          +3.9    0         2         47,703    2,204
 eco2   ECO sign-off   ae28f35   74,653       +24.0      0          +3.9    0         2         47,703    2,204
 r28    sign-off       bc0c4ff   74,477       +12.4      0          +3.1    0         0         47,703    2,215
+r29t   tree stage     e256bfb   74,154       +17.8      0          -8.3    n/a       n/a       47,703    n/a
+r29    global route   e256bfb   76,035       +5.1       0          +6.0    0         n/a       47,703    n/a
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -79,3 +81,6 @@ Run r28 is the release 1.4 candidate: ``make signoff`` of bc0c4ff from a clean c
 failed the sign-off's ``rtl`` and ``record`` checks (``r28_candidate.rst``). Its cell count is the figures script's,
 which counts fill and taps out; its DRC column is the sign-off's, since the ECO route's detailed router left two
 M2 shorts in its own report on nets of two hold buffers, where the sign-off's routing and DRC checks found none.
+Run r29t is the tree stage of e256bfb on r28's placed database, and run r29 is ``make signoff`` of e256bfb from a
+clean clone, stopped in detailed routing because its synthesis had grown by 133.7 um2 and its cell area could not
+meet the goal (``r29_synthesis_area.rst``). Their cell counts and hold are the flow reports', before routing.
