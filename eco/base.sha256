@@ -1,3 +1,3 @@
-89b4caf0b71e7f0fe632fb586b38eec9cc8adcb33f9847f49cf49d9c52fae087  final.odb
-642f9b85bd7b755c6c3b0c134a436caace1bac40d7d496da61685f7279689dac  final.def
-d4429855bb8d8b4585ce07931c0bbfc9dfcdd3fac4878fdb04d19c13336c2ff4  final.v
+b0bd1c7e03561b5fde1d012a9ed6f159edeed1e885b3d810436e0fb9f61f2dd7  final.odb
+2271d7dedfe6c4c099f68b9a23d467283657941641b1648d1df87fff05cd969f  final.def
+6a378e62170e0b471ba1823a48d171122de262dda087950d6d2852963f300eec  final.v

@@ -1,1 +1,1 @@
-c0aa524
+5cbae51
