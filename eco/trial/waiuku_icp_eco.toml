@@ -17,7 +17,7 @@ gds = "$build/final.gds"
 start = "$base/final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_flop_clk_core_6", "spare_flop_clk_core_12", "spare_flop_clk_core_13", "u_core.u_accumulate.u_result.flag_withdrawn*",
+except = ["spare_flop_clk_core_6", "spare_flop_clk_core_10", "spare_flop_clk_core_12", "u_core.u_accumulate.u_result.flag_withdrawn*",
           "u_core.u_front.u_input.offer_waiting*", "u_core.u_front.u_input.withdrawn*"]
 reason = "the trial change is built from spare cells of the released base and routed in metal only; the spare flops that it takes into use carry their registers' names"
 
