@@ -5,8 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r26, a ``make signoff`` from a clean checkout whose
-build is release 1.2's (signed off by the release run on it), whose
+are those of run r30, a ``make signoff`` from a clean checkout whose
+build is release 1.4's (signed off by the release run on it), whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -54,14 +54,14 @@ and SRAM. Each sink is taken midway between its early and late arrival, on
 the hand-off's SPEF, in the session that writes the corner's Liberty view
 (``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
 later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
-and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again for
-r26 or r27). The project's figures script judges the specification's 80 ps
-skew and 350 ps insertion limits on each sink's late arrival, with that
-driver at the port and the constraints' 5% late derate: 79.1 ps and 260.2
-to 339.3 ps at SS on run r28, the release 1.4 candidate, whose layout is
-not released. Release 1.3's script took the midpoint there instead (252.5
-to 315.9 ps for run r27, and the earlier releases' figures below). Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.2 (run r26) gave
+and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again since). The project's
+figures script judges the specification's 80 ps skew and 350 ps insertion
+limits on each sink's late arrival, with that driver at the port and the
+constraints' 5% late derate: 62.6 ps and 274.7 to 337.3 ps at SS on run
+r30. The scripts of releases 1.0 to 1.3 took the midpoint there instead
+(252.5 to 315.9 ps for run r27, and the earlier releases' figures below). Balance the chip-level tree to the figures
+here, which match the Liberty views. Release 1.3 (run r27) gave
+238.4/273.7/301.8 ps at SS here; release 1.2 (run r26) gave
 236.7/271.4/298.9 ps at SS here and 250.7 to 312.8 ps in the figures
 script; release 1.1 (run r24) gave
 228.4/270.0/292.9 ps at SS here (min/mean/max) and 242.3 to 306.9 ps in
@@ -71,26 +71,26 @@ to 299.2 ps.
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    238.4/273.7/301.8  r27        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    151.7/174.1/192.5  r27        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     146.8/159.4/177.8  r27        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     87.6/96.3/109.7    r27        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     166.9/173.5/179.5  r27        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     117.4/123.3/128.4  r27        hand-off, OpenSTA
-port registers from their mean at SS      core 25.6,         r27        sign-off ``clocks``
-                                          fab 15.7, noc 6.6
-``fill_`` registers from their own mean   27.9               r27        figures script
+clk_core insertion at SS, min/mean/max    241.8/273.7/299.5  r30        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    154.2/173.8/190.4  r30        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     147.0/160.6/174.8  r30        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     87.2/97.5/107.7    r30        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     167.8/174.7/180.8  r30        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     118.0/124.1/129.3  r30        hand-off, OpenSTA
+port registers from their mean at SS      core 16.6,         r30        sign-off ``clocks``
+                                          fab 12.4, noc 6.9
+``fill_`` registers from their own mean   15.7               r30        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +24.0              r27        sign-off
-hold slack, worst mode and corner         +3.9               r27        sign-off
-power at the workload (estimate)          62.5 mW, SRAMs     r27        sign-off ``power``
+setup slack at SS, func                   +27.4              r30        sign-off
+hold slack, worst mode and corner         +4.0               r30        sign-off
+power at the workload (estimate)          62.5 mW, SRAMs     r30        sign-off ``power``
                                           41.2 mW
-static IR drop, VDD (estimate)            1.07% (7.5 mV)     r27        sign-off ``ir``
-static IR drop, VSS (estimate)            0.52% (3.6 mV)     r27        sign-off ``ir``
-chip share of the 3% at the pins, VDD     1.93% (13.5 mV)    r27        3% less the block's
-chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r27        3% less the block's
-scan chains, flops per chain              core 341 to 342,   r27        scan shift on the final database
+static IR drop, VDD (estimate)            0.99% (7.0 mV)     r30        sign-off ``ir``
+static IR drop, VSS (estimate)            0.52% (3.6 mV)     r30        sign-off ``ir``
+chip share of the 3% at the pins, VDD     2.01% (14.0 mV)    r30        3% less the block's
+chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r30        3% less the block's
+scan chains, flops per chain              core 341 to 342,   r30        scan shift on the final database
                                           fab 274 to 275,
                                           noc 294
 ========================================= ================== ========== =====================
@@ -241,7 +241,7 @@ The block holds 65 groups of spare gates and 21 spare scan flops in its
 base layers for metal-only fixes (specification, ECO provision).
 ``doc/spare_list.txt`` gives every spare with its type, instance, place
 (centre, um) and state, and each flop's clock. It is written by ``make
-spare-list`` from the final database, at present run r27's.
+spare-list`` from the final database, at present run r30's.
 
 =============== ====== =================================================
 Type            Count  Note
@@ -280,7 +280,8 @@ The base folder must hold the release's ``final.odb``, ``final.def`` and
 ``final.v``, which must match ``eco/base.sha256``; the stage stops on any
 other. With no base, the stage builds it again from the commit that
 ``eco/base_commit`` names, in ``build/base``, and checks the digests. Run
-r27 took 2 h 20 min to its GDS at 8 threads, beside another build. The patched database,
+r30 took 1 h 45 min to its GDS at 8 threads, beside a CI run for part of
+that time. The patched database,
 DEF, GDS and netlist are written to ``build/eco/NAME/flow``, with the spares
 used, the nets rerouted and each layer whose wires changed under
 ``reports/``. The stage stops on a setup miss that needs a pin swap or a

@@ -42,6 +42,7 @@ eco2   ECO sign-off   ae28f35   74,653       +24.0      0          +3.9    0    
 r28    sign-off       bc0c4ff   74,477       +12.4      0          +3.1    0         0         47,703    2,215
 r29t   tree stage     e256bfb   74,154       +17.8      0          -8.3    n/a       n/a       47,703    n/a
 r29    global route   e256bfb   76,035       +5.1       0          +6.0    0         n/a       47,703    n/a
+r30    release        5cbae51   74,725       +27.4      0          +4.0    0         0         47,703    2,183
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -84,3 +85,5 @@ M2 shorts in its own report on nets of two hold buffers, where the sign-off's ro
 Run r29t is the tree stage of e256bfb on r28's placed database, and run r29 is ``make signoff`` of e256bfb from a
 clean clone, stopped in detailed routing because its synthesis had grown by 133.7 um2 and its cell area could not
 meet the goal (``r29_synthesis_area.rst``). Their cell counts and hold are the flow reports', before routing.
+Run r30 is release 1.4: ``make signoff`` of 5cbae51 from a clean clone, with the record and release runs on its build
+(``r30_release.rst``); its cell count is the sign-off's.

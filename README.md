@@ -12,62 +12,51 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r27, the build of release 1.3. The ten macros stand
+The routed block of run r30, the build of release 1.4. The ten macros stand
 in one row north of centre, with the logic in the bands north and south of
 it. The clock trunks are drawn in red over the cell outlines, the 65 spare
 gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.3 (commit e4f5958) is the signed-off release. Release
-1.4 is not signed off.** The main branch holds 1.4's change: the AHB-Lite
-slave completes an ERROR response that has begun, whatever the fabric's
-internal reset does (commit bc0c4ff, specification, Clocks and resets),
-with a directed bench of ERROR responses across a fabric reset
-(`tb/ahb_error_reset_tb.sv`), which fails on the earlier RTL. Run r28,
-`make signoff` of bc0c4ff from a clean clone, gave SIGNOFF FAIL with 27
-checks passed and `rtl` and `record` failed (`runs/r28_candidate.rst`).
-The RTL comparison paired the accumulator's equal select copies wrongly,
-because synthesis renumbered the bits of their array. Commit 5451b54
-declares each column's copies in a block of their own, and the comparison
-passes on that RTL's synthesis; its layout has not been built. The RTL
-comparison stands open in `signoff/pending` (`rtl`), as does the trial ECO
-(`eco_trial`), which waits for a released 1.4 base.
+**Status: release 1.4 (see the releases table) is the signed-off release.** Its
+build, run r30, `make signoff` on 8 threads of commit 5cbae51 from a clean
+checkout with an empty build folder beside the locked limits, gave 28
+checks passed, the three goals and `rtl` among them, and failed only
+`record`, since the recorded figures were release 1.3's: cell area
+11,280.7 um2 (limit 11,300), power 62.53 mW (limit 72.0) and 21.34 mW
+outside the SRAMs (limit 22.2), setup +27.4 ps and hold +4.0 ps.
+`signoff run --record` on r30's build wrote `runs/signoff.csv` again
+(SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml --release` on
+r30's build, from a clean clone of the release commit beside the locked
+limits, is its release run (`runs/r30_release.rst`). Every own check passed on r30's final database
+(`make -k own-checks`, run after the sign-off, since `make signoff` stops
+when the sign-off fails). Record: `runs/r30_release.rst`.
 
-Release 1.3's build, run r27,
-`make signoff` on 8 threads of commit c0aa524 from a clean checkout with
-an empty build folder beside the locked limits, gave SIGNOFF PASS with 29
-checks passed, the three goals and the record among them: cell area
-11,253.4 um2 (limit 11,300), power 62.48 mW (limit 72.0) and 21.29 mW
-outside the SRAMs (limit 22.2). The own checks stopped once on a planting
-script that tried to give a dont_touch spare another Vt; with that script fixed
-(commit 7470d09) every own check passed on r27's final database, the spare
-check among them: each gate type of the mix within 26.33 um of every cell
-(limit 30) and a spare flop of its own clock within 49.73 um of every
-register (limit 60). `signoff run --record` on r27's build wrote
-`runs/signoff.csv` again (SIGNOFF PASS, 28 checks), and `signoff run
-signoff/waiuku_icp.toml --release` on r27's build, from a clean clone of
-e4f5958 beside the locked limits, gave SIGNOFF PASS with 29 checks passed,
-the lock, the goals and the record among them. The trial ECO, a sticky
-WITHDRAWN status flag built from 13 spare gates, 3 spare flops and one spare
-hold buffer in metal only (M1 to M6, V1 to V5), has **not** signed off:
-its first sign-off (run eco1, on r27's database) passed 25 checks, the
-`frozen` check with V6 to M9 held, `equiv`, `slack` and `lvs` among them,
-and failed five: slew on two pins that the patch loads with long wires,
-corner spacing on M2 and M3 between rerouted and held nets (one DRC marker
-on each), the RTL comparison of the accumulator and result registers, and
-the record, which has no row for the trial's configuration. A second
-sign-off (run eco2), with the used spare flops named after their registers
-(commit ae28f35), passed the RTL comparison and failed the other four as
-before. The trial stays open in `signoff/pending` (`eco_trial`). Records:
-`runs/eco_1_3.rst` (spares, 1.2 against 1.3, the stamps) and
-`runs/eco_trial_1_3.rst` (the trial).
+Release 1.4 completes an AHB-Lite ERROR response that has begun, whatever
+the fabric's internal reset does, and judges the core clock's skew and
+insertion on each sink's late arrival; see the changes below. The trial
+ECO, a sticky WITHDRAWN status flag built from spare cells in metal only,
+has **not** signed off: runs eco1 and eco2 on release 1.3's base failed,
+and its sign-off on release 1.4's base (run eco4) is recorded after the
+release. The trial stays open in
+`signoff/pending` (`eco_trial`). Records: `runs/eco_1_3.rst` (spares,
+1.2 against 1.3, the stamps), `runs/eco_trial_1_3.rst` (runs eco1 and
+eco2 on release 1.3's base) and `runs/eco_trial_1_4.rst` (run eco4 on
+release 1.4's base).
+
+Release 1.3 (commit e4f5958) was signed off by run r27, `make signoff` of
+commit c0aa524 from a clean checkout (SIGNOFF PASS, 29 checks; cell area
+11,253.4 um2, power 62.48 mW, 21.29 mW outside the SRAMs), with every own
+check passed on its final database after commit 7470d09, and by its
+release run (`runs/eco_1_3.rst`). The trial ECO's two sign-offs on r27's
+base, runs eco1 and eco2, failed (`runs/eco_trial_1_3.rst`).
 
 Release 1.2 (commit ce6f11b) was signed off by run r26 and its release run
 (`runs/r26_release.rst`), release 1.1 (commit 7239ee4) by run r24 and its
 release run, and release 1.0 (commit f2fa1ea) by run r15 and its release
 run; run r20 built f2fa1ea again from a clean clone with r15's figures.
-None of these commits changed, and none was built again for release 1.3.
+None of these commits changed, and none was built again for release 1.4.
 
 ## Releases
 
@@ -77,6 +66,7 @@ None of these commits changed, and none was built again for release 1.3.
 | 1.1 | 7239ee4 | r24 (`make signoff` of a38c39e, whose design files 7239ee4 keeps), with the release run on r24's build | SIGNOFF PASS; 143.51 points/us; setup +30.0 ps, hold +3.4 ps; power 63.02 mW (21.83 mW outside the SRAMs); 77,810 cells; 2,576 hold buffers | see below |
 | 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see the status above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
+| 1.4 | the commit that adds `runs/r30_release.rst` | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -154,6 +144,33 @@ RTL did not change:
 - the sign-off configuration's shared part moves to
   `signoff/waiuku_icp.common.toml`, which the ECO configuration includes.
 
+Release 1.4 changes, each with its reason in the specification (Clocks
+and resets, Accumulator, Clocking):
+
+- `rtl/ahb_slave.sv`: the second cycle of an ERROR response drives
+  HREADYOUT high whatever the fabric's internal reset does (commit
+  bc0c4ff). Before, a fall of `rst_fab_n` just ahead of an ERROR's first
+  cycle held HREADYOUT low and the transfer ended OKAY. The directed bench
+  `tb/ahb_error_reset_tb.sv` (48 cases, `make ahb-error-test`, in CI)
+  fails on the earlier slave (`make ahb-error-test-fault`);
+- synthesis names the flops of an array that memory inference widens
+  after their registers, after mapping, so that the sign-off's RTL
+  comparison pairs the accumulator's select copies rightly (run r28 failed
+  it on the release 1.4 candidate); the mapped netlist is unchanged by the
+  names, and the accumulator's RTL is release 1.3's;
+- the figures script judges clk_core's skew and insertion at SS on each
+  sink's late arrival, not on the midpoint of early and late arrival;
+- the tree stage also lifts the early tail of clk_core: a leaf or clock
+  gate whose earliest sink lies more than 62 ps below the latest gets a
+  delay buffer (late-arrival skew 79.1 ps on run r28's tree, 62.6 ps on
+  run r30's);
+- the trial ECO's `[frozen]` exception names only the spare flops that
+  it takes into use, its cell goals are 0, and its base is run r30's
+  database (`eco/base.sha256`, `eco/base_commit` 5cbae51).
+
+No ECO scripts or metal patches were written for the AHB-Lite mend: it
+was laid out in a new run.
+
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
 its settings. The RTL changed after the freeze for the WALK_LIMIT
@@ -163,57 +180,56 @@ specification, Power and Accumulator) and for the sign-off's RTL comparison
 (commit cec3541, specification, Accumulator), all under the same outline.
 Release 1.2 changed one RTL comment, at the job's request, and no logic;
 release 1.3 changed no RTL (the trial ECO's change is a patch in
-`eco/trial` that main's RTL does not take).
+`eco/trial` that main's RTL does not take). Release 1.4 changed one term of
+the AHB-Lite slave, for the ERROR response across a fabric reset
+(specification, Clocks and resets).
 
 ## Targets and results
 
-All figures are from run r27 (release 1.3, `runs/eco_1_3.rst`) unless
-the row says otherwise; 1.2's figure (run r26) follows in brackets where
-1.3 changed it.
+All figures are from run r30 (release 1.4, `runs/r30_release.rst`) unless
+the row says otherwise; 1.3's figure (run r27) follows in brackets where
+1.4 changed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us, accepted and rejected points counted | sign-off bench |
-| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7%, branches 96.8%; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
+| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7% and branches 96.8% by the design's bench alone, 98.9% and 97.0% with the directed AHB-Lite bench; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
-| Setup at SS, extracted (func) | 0 ps | +24.0 ps (1.2: +21.5) | sign-off |
-| Hold, every mode and corner | 0 ps | +3.9 ps (1.2: +4.1) | sign-off |
-| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.300 ns, 9.0 fF (1.2: 0.304 ns, 8.4 fF) | sign-off |
-| Clock slew at TT | 60 ps | 45.8 ps (1.2: 44.7) | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | midpoints: 63.4 ps, 252.5 to 315.9 ps (FF: 38.8 ps, 153.1 to 191.9 ps); 1.2: 62.2 ps, 250.7 to 312.8 ps; late arrival, run r28: 79.1 ps, 260.2 to 339.3 ps; see the note below the table | figures script |
-| Port registers from their interface mean | 30 ps | within 27.9 ps on every interface (1.2: 23.4) | figures script |
+| Setup at SS, extracted (func) | 0 ps | +27.4 ps (1.3: +24.0) | sign-off |
+| Hold, every mode and corner | 0 ps | +4.0 ps (1.3: +3.9) | sign-off |
+| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.293 ns, 8.7 fF (1.3: 0.300 ns, 9.0 fF) | sign-off |
+| Clock slew at TT | 60 ps | 44.6 ps (1.3: 45.8) | sign-off |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | late arrival: 62.6 ps, 274.7 to 337.3 ps (FF: 37.0 ps, 167.3 to 204.3 ps); run r28, the tree before the tail lift, gave 79.1 ps and 260.2 to 339.3 ps; 1.3's script judged the midpoint (63.4 ps, 252.5 to 315.9 ps); see the note below the table | figures script |
+| Port registers from their interface mean | 30 ps | within 15.7 ps on every interface (1.3: 27.9) | figures script |
 | Router markers | 0 | 0 | sign-off |
-| Static IR drop per rail | 3% | VDD 1.07%, VSS 0.52% (estimates) | sign-off |
+| Static IR drop per rail | 3% | VDD 0.99%, VSS 0.52% (estimates; 1.3: 1.07%, 0.52%) | sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | sign-off |
 | Kept tracks, padding (routed) | zero violations | 0; 0 | rules script |
-| Clock-trunk wire on M6-M7 | all | all: 4,083 um on M6 and 3,482 um on M7 over 360 trunk nets, none below M6 outside the pin windows (1.2: 3,974 and 3,544 um over 356) | rules script |
+| Clock-trunk wire on M6-M7 | all | all: 4,007 um on M6 and 3,515 um on M7 over 339 trunk nets, none below M6 outside the pin windows (1.3: 4,083 and 3,482 um over 360) | rules script |
 | Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | sign-off |
-| Hold buffers | (reported) | 2,204 (1.2: 2,163; 1.0: 4,160) | power parts |
-| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 72,038 placed, 74,653 at sign-off, 952 of them spares (1.2: 71,047 and 73,624) | flow report, sign-off |
-| SLVT share of cells | at most 35% | 2.9% (1.2: 3.2%) | figures script |
+| Hold buffers | (reported) | 2,183 (1.3: 2,204; 1.0: 4,160) | final netlist |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 72,132 placed, 74,725 at sign-off, 952 of them spare cells (845 gates, 21 flops, 86 ties) (1.3: 72,038 and 74,653) | flow report, sign-off |
+| SLVT share of cells | at most 35% | 3.3% (1.3: 2.9%) | figures script |
 | Starting utilization | 48% | 48.0% | figures script |
-| Scan chains | one domain each, at most 360 flops | 34 chains, at most 342 flops (1.2: 341); all 34 shift on the final database | floorplan check, scan shift |
-| Spare gates within reach | each type within 30 um of every standard cell | worst 26.33 um (XOR2), 774,857 cells | spare check |
-| Spare flops within reach | one of the register's clock within 60 um | worst 49.73 um (clk_core), 46.60 (clk_fab), 49.68 (clk_noc) | spare check |
-| Power at the workload | at most 72.0 mW | 62.48 mW (estimate, SRAMs 41.19 mW; spares 0.026 mW; 1.2: 62.44 mW) | sign-off |
-| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.29 mW (1.2: 21.25 mW) | sign-off |
-| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,253.4 um2, spares 75.9 of it (1.2: 11,171.4) | sign-off |
+| Scan chains | one domain each, at most 360 flops | 34 chains, at most 342 flops; all 34 shift on the final database | floorplan check, scan shift |
+| Spare gates within reach | each type within 30 um of every standard cell | worst 26.33 um (XOR2), 773,905 cells | spare check |
+| Spare flops within reach | one of the register's clock within 60 um | worst 50.38 um (clk_core), 49.95 (clk_fab), 49.68 (clk_noc) (1.3: 49.73, 46.60, 49.68) | spare check |
+| Power at the workload | at most 72.0 mW | 62.53 mW (estimate, SRAMs 41.19 mW; 1.3: 62.48 mW) | sign-off |
+| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.34 mW (1.3: 21.29 mW) | sign-off |
+| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,280.7 um2 (1.3: 11,253.4) | sign-off |
 | Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco1 kept the base layers (`frozen` 13 of 13, V6 to M9 unchanged, no cell added, moved or removed) and passed `equiv` and `slack` (setup +24.0 ps, hold +3.9 ps), and failed `electrical`, `routing`, `drc`, `rtl` and `record`; run eco2 passed `rtl` too (`runs/eco_trial_1_3.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
 are measured on different bases. The figures script, which judges the
 80 ps skew and 350 ps insertion limits, takes each sink's late arrival at
 SS, with the `BUFx2_ASAP7_75t_R` driving cell that the committed SDC puts
-on the clock port and the constraints' 5% late derate. Run r27's figures
-in the table are midpoints of early and late arrival, the basis of
-release 1.3's script. On the late arrival, run
-r28 gives a skew of 79.1 ps and an insertion of 260.2 to 339.3 ps
-(`runs/r28_candidate.rst`). Port registers are judged midway between early
-and late arrival, the basis of the sign-off's port budgets. The hand-off
-takes each register and SRAM clock pin midway between its early and late
-arrival, from an ideal edge at the clock port without a driving cell, as
-the Liberty views assume. The chip level balances its tree to the hand-off
-figure (integration notes, Figures of the current run).
+on the clock port and the constraints' 5% late derate. Port registers are
+judged midway between early and late arrival, the basis of the sign-off's
+port budgets. The hand-off takes each register and SRAM clock pin midway
+between its early and late arrival, from an ideal edge at the clock port
+without a driving cell, as the Liberty views assume. The chip level
+balances its tree to the hand-off figure (integration notes, Figures of
+the current run).
 
 ## Layout of the repository
 
@@ -271,7 +287,9 @@ stamp test to the checks after placement; a dry run of commit e4f5958
 (release 1.3) passed in 1,101 s (18 min 21 s) while the release run and an
 ECO run shared the machine. A dry run of commit 51a2e9a, which adds the
 directed bench of ERROR responses to the function part, passed in 1,228 s
-(20 min 28 s), alone on a replaced machine.
+(20 min 28 s), alone on a replaced machine. A dry run of commit da4b778, with the
+synthesis renaming of release 1.4, passed in 1,380 s (23 min) while run
+r30 used 8 threads beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
