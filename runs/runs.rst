@@ -43,6 +43,7 @@ r28    sign-off       bc0c4ff   74,477       +12.4      0          +3.1    0    
 r29t   tree stage     e256bfb   74,154       +17.8      0          -8.3    n/a       n/a       47,703    n/a
 r29    global route   e256bfb   76,035       +5.1       0          +6.0    0         n/a       47,703    n/a
 r30    release        5cbae51   74,725       +27.4      0          +4.0    0         0         47,703    2,183
+eco4   ECO sign-off   e32c45b   74,725       +27.4      0          +4.1    0         3         47,703    2,183
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -87,3 +88,5 @@ clean clone, stopped in detailed routing because its synthesis had grown by 133.
 meet the goal (``r29_synthesis_area.rst``). Their cell counts and hold are the flow reports', before routing.
 Run r30 is release 1.4: ``make signoff`` of 5cbae51 from a clean clone, with the record and release runs on its build
 (``r30_release.rst``); its cell count is the sign-off's.
+Run eco4 is the trial ECO on r30's database, from a clean clone of e32c45b (``eco_trial_1_4.rst``); its DRC column
+is the sign-off deck's three corner-spacing markers, and its routing check found nine corner-spacing pairs.

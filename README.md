@@ -37,9 +37,13 @@ Release 1.4 completes an AHB-Lite ERROR response that has begun, whatever
 the fabric's internal reset does, and judges the core clock's skew and
 insertion on each sink's late arrival; see the changes below. The trial
 ECO, a sticky WITHDRAWN status flag built from spare cells in metal only,
-has **not** signed off: runs eco1 and eco2 on release 1.3's base failed,
-and its sign-off on release 1.4's base (run eco4) is recorded after the
-release. The trial stays open in
+has **not** signed off. Its sign-off on release 1.4's base, run eco4,
+passed 25 checks, `frozen` among them with only the three spare flops
+that it takes into use excepted, and failed five: slew on one spare
+gate's input (0.345 ns at SS), corner spacing on M2 and M3 between
+rerouted and held nets, the cell goals, held at 0 (the three flops
+renamed after their registers count as removed and added, though each
+keeps its master and site), and the record. The trial stays open in
 `signoff/pending` (`eco_trial`). Records: `runs/eco_1_3.rst` (spares,
 1.2 against 1.3, the stamps), `runs/eco_trial_1_3.rst` (runs eco1 and
 eco2 on release 1.3's base) and `runs/eco_trial_1_4.rst` (run eco4 on
@@ -217,7 +221,7 @@ the row says otherwise; 1.3's figure (run r27) follows in brackets where
 | Power at the workload | at most 72.0 mW | 62.53 mW (estimate, SRAMs 41.19 mW; 1.3: 62.48 mW) | sign-off |
 | Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.34 mW (1.3: 21.29 mW) | sign-off |
 | Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,280.7 um2 (1.3: 11,253.4) | sign-off |
-| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco1 kept the base layers (`frozen` 13 of 13, V6 to M9 unchanged, no cell added, moved or removed) and passed `equiv` and `slack` (setup +24.0 ps, hold +3.9 ps), and failed `electrical`, `routing`, `drc`, `rtl` and `record`; run eco2 passed `rtl` too (`runs/eco_trial_1_3.rst`) | trial's sign-off |
+| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco4 on release 1.4's base kept the base layers (`frozen` 14 of 14, excepting only the three spare flops taken into use, V6 to M9 unchanged) and passed `rtl`, `equiv` and `slack`, and failed `electrical` (slew 0.345 ns on one spare gate's input), `routing` and `drc` (corner spacing on M2 and M3), `goals` (`cells_added` and `cells_removed` 3 each, the three flops renamed after their registers, with masters and sites kept) and `record` (`runs/eco_trial_1_4.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
 are measured on different bases. The figures script, which judges the
