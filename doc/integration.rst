@@ -290,14 +290,14 @@ spare buffer by hand, and on any fix that would need a base-layer change.
 Open items
 ----------
 
-None for integration of the base. Release 1.3 (run r27 and the release run
-on its build) gave SIGNOFF PASS, and every own check passed on r27's final
-database, the spare check and the rules check among them: all 360
-clock-trunk nets lie on M6 and M7 outside their pin windows (4,083 um on
-M6 and 3,482 um on M7), and no shape stands on or within spacing of a kept
+None for integration of the base. Release 1.4 (run r30 and the release run
+on its build) is signed off, and every own check passed on r30's final
+database, the spare check and the rules check among them: all 339
+clock-trunk nets lie on M6 and M7 outside their pin windows (4,007 um on
+M6 and 3,515 um on M7), and no shape stands on or within spacing of a kept
 track. The metal-only ECO stage has not yet produced a change that signs
-off: the trial's first sign-off failed on slew, corner spacing, the RTL
-comparison and the record (the record of the trial ECO gives each cause).
-An ECO made with the stage must pass its own sign-off before its GDS is
-used. The project's pending list keeps the trial and the argument about
-four surviving mutants of the sign-off's mutant run.
+off: the trial's sign-off on release 1.4's base (run eco4) failed on slew,
+corner spacing, the cell goals and the record (the trial's records give
+each cause). An ECO made with the stage must pass its own sign-off before
+its GDS is used. The project's pending list keeps the trial and the
+argument about four surviving mutants of the sign-off's mutant run.

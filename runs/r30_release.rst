@@ -45,9 +45,16 @@ gave SIGNOFF PASS with 28 checks passed and wrote ``runs/signoff.csv``
 again with every figure of r30; of them only ``excepted_endpoints`` (7,594
 to 7,704) had been outside its tolerance.
 
-The release run, ``signoff run signoff/waiuku_icp.toml --release`` on
-r30's build from a clean clone of the release commit, which adds this
-record, is reported below once run.
+The release run, ``signoff run signoff/waiuku_icp.toml --release -j 8`` on
+r30's build from a clean clone of commit 26b25c5 (which adds this record
+and the new ``runs/signoff.csv``) beside the locked limits, gave::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS waiuku_icp: 29 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults
+
+Release 1.4 is commit 26b25c5.
 
 Figures
 -------

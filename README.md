@@ -19,7 +19,7 @@ gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.4 (see the releases table) is the signed-off release.** Its
+**Status: release 1.4 (commit 26b25c5) is the signed-off release.** Its
 build, run r30, `make signoff` on 8 threads of commit 5cbae51 from a clean
 checkout with an empty build folder beside the locked limits, gave 28
 checks passed, the three goals and `rtl` among them, and failed only
@@ -28,8 +28,9 @@ checks passed, the three goals and `rtl` among them, and failed only
 outside the SRAMs (limit 22.2), setup +27.4 ps and hold +4.0 ps.
 `signoff run --record` on r30's build wrote `runs/signoff.csv` again
 (SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml --release` on
-r30's build, from a clean clone of the release commit beside the locked
-limits, is its release run (`runs/r30_release.rst`). Every own check passed on r30's final database
+r30's build, from a clean clone of 26b25c5 beside the locked limits, gave
+SIGNOFF PASS with 29 checks passed, the lock, the goals and the record
+among them. Every own check passed on r30's final database
 (`make -k own-checks`, run after the sign-off, since `make signoff` stops
 when the sign-off fails). Record: `runs/r30_release.rst`.
 
@@ -70,7 +71,7 @@ None of these commits changed, and none was built again for release 1.4.
 | 1.1 | 7239ee4 | r24 (`make signoff` of a38c39e, whose design files 7239ee4 keeps), with the release run on r24's build | SIGNOFF PASS; 143.51 points/us; setup +30.0 ps, hold +3.4 ps; power 63.02 mW (21.83 mW outside the SRAMs); 77,810 cells; 2,576 hold buffers | see below |
 | 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see the status above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
-| 1.4 | the commit that adds `runs/r30_release.rst` | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
+| 1.4 | 26b25c5 | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
