@@ -130,7 +130,8 @@ register (word w, bit b of 7-bit elements in 14-bit words is element
 2w + b / 7, bit b mod 7), after mapping, so the mapped logic is the same
 as without the names. On the synthesis of this RTL the comparison passes
 (a sign-off ``rtl`` run on the synthesis and floorplan databases, 6 of 6),
-and the netlist is cell for cell run r28's (9,239.0 um2).
+as it does on run r30's final netlist, release 1.4's; the synthesized
+netlist is cell for cell run r28's (9,239.0 um2).
 
 Between runs r28 and r29 the copies sat in a generate block a column
 instead, which the comparison also passed. That RTL was taken back: run
