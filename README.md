@@ -294,7 +294,9 @@ ECO run shared the machine. A dry run of commit 51a2e9a, which adds the
 directed bench of ERROR responses to the function part, passed in 1,228 s
 (20 min 28 s), alone on a replaced machine. A dry run of commit da4b778, with the
 synthesis renaming of release 1.4, passed in 1,380 s (23 min) while run
-r30 used 8 threads beside it.
+r30 used 8 threads beside it. A dry run of commit 994021c (release 1.4
+with its records) passed in 1,755 s (29 min 15 s), with the release run
+beside it for its first six minutes.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
