@@ -172,6 +172,13 @@ crossing registers without reset are the exception, since those registers
 must keep a payload that the other side may still be sampling. In test mode
 the reset ports act directly.
 
+The status request and the pending STATUS events are the other exception.
+A core reset clears neither, and only a fabric reset does. A core reset
+never cuts the status handshake, so a snapshot that the fabric has taken is
+always acknowledged and its events are cleared. Each event therefore sets its
+STATUS bit once, and an event taken just before a core reset is not sent
+again after it.
+
 The AHB-Lite slave completes an ERROR response that has begun whatever the
 fabric's internal reset does: its second cycle drives HREADYOUT high. Release
 1.4 changed the slave to do so. The reason is the failing case of the

@@ -67,9 +67,10 @@ module status_crossing (
   end
 
   // PENDING EVENTS
-  // Events are cleared only once a snapshot holding them is acknowledged, so
-  // one that meets a core reset is sent after it. A fabric reset clears them
-  // because it clears the sticky bits they would set.
+  // Events are cleared only once a snapshot holding them is acknowledged, and
+  // a core reset clears neither them nor the handshake, so each event reaches
+  // the fabric once. A fabric reset clears them because it clears the sticky
+  // bits they would set.
   sync_2ff u_sync_fab_reset (
     .clk      (clk_core),
     .reset    (1'b0),
@@ -90,26 +91,28 @@ module status_crossing (
 
   // CORE SENDER
   // A snapshot is sent whenever the previous one is finished, so the fabric
-  // copy follows the core within one round trip.
+  // copy follows the core within one round trip. The handshake runs on
+  // through a core reset, so the fabric's acknowledge of a snapshot always
+  // clears its events; only a fabric reset ends it.
   logic snapshot_clk;
 
   assign load      = ~request & ~acknowledge_seen & ~fab_reset_seen;
   assign delivered = request & acknowledge_seen;
 
   always_ff @(posedge clk_core) begin
-    if (reset_core) begin
+    if (fab_reset_seen) begin
       request <= 1'b0;
     end else if (load) begin
       request <= 1'b1;
-    end else if (delivered || fab_reset_seen) begin
+    end else if (delivered) begin
       request <= 1'b0;
     end
   end
 
-  // Not opened in reset: the fabric may still be sampling the snapshot
+  // Opened only between handshakes, when the fabric is not sampling
   clock_gate u_gate_snapshot (
     .clk         (clk_core),
-    .enable      (load & ~reset_core),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
