@@ -390,10 +390,11 @@ except as follows. An ERROR response takes two cycles, as AHB-Lite requires.
   DIR_CMD gets ERROR and has no effect.
 - While CORE_RESET is 1, a write to COMMIT or DIR_CMD gets ERROR.
 - A write to CTRL is never refused. Its value applies to every walk that
-  starts 8 or more core cycles after the data phase of the write ends, or 28
-  or more when it waits for an earlier CTRL value that is still crossing. It
-  is sent again after every core reset and every fabric reset, and after
-  either reset it reaches the core before any commit.
+  starts, and to every head that reaches the transform, 8 or more core cycles
+  after the data phase of the write ends, or 28 or more when it waits for an
+  earlier CTRL value that is still crossing. It is sent again after every
+  core reset and every fabric reset, and after either reset it reaches the
+  core before any commit.
 - A transfer whose data phase meets the internal reset of the fabric side,
   which lasts a few cycles after ``rst_fab_n`` rises, gets wait states and is
   carried out once the reset has ended. A transfer addressed after

@@ -120,28 +120,14 @@ The select copies are two one-dimensional arrays, one for the low and one
 for the high half of the columns, and a block's saturation flags are one
 vector. The copies of all columns are equal in function, so the sign-off's
 comparison of the final netlist with the RTL can pair them only by name,
-and their flops must carry their registers' names. Run r19 failed that
-comparison with a two-dimensional array. Run r28 (the release 1.4
-candidate) failed it with the two arrays, because memory inference packs
-``total_at_low`` into two 14-bit words, whose flops came out as
-``total_at_low[0..1][0..13]``; 1,416 registers' next states then
-differed. Synthesis now names each flop of a widened array after its
-register (word w, bit b of 7-bit elements in 14-bit words is element
-2w + b / 7, bit b mod 7), after mapping, so the mapped logic is the same
-as without the names. On the synthesis of this RTL the comparison passes
-(a sign-off ``rtl`` run on the synthesis and floorplan databases, 6 of 6),
-as it does on run r30's final netlist, release 1.4's; the synthesized
-netlist is cell for cell run r28's (9,239.0 um2).
-
-Between runs r28 and r29 the copies sat in a generate block a column
-instead, which the comparison also passed. That RTL was taken back: run
-r29's synthesis of it gave 9,372.7 um2 of cells in place of 9,239.0,
-131.7 of them in the jacobian's three multipliers, whose RTL had not
-changed, and its placement missed setup by 45.4 ps where run r28's met it
-by 17.3 ps. Its cell area after global routing, 11,409.4 um2, was above
-the 11,300 um2 goal. The mapper's result for a unit varies with the order
-of the netlist that it reads, and a change of names elsewhere changes
-that order.
+and their flops must carry their registers' names. Memory inference packs
+``total_at_low`` into two 14-bit words, so synthesis names each flop of such
+a widened array after its register, after mapping, so that the mapped logic
+is the same as without the names. Bit b of word w, with 7-bit elements in
+14-bit words, is element 2w + b / 7, bit b mod 7. The copies are not placed
+in a generate block for each column, because the mapper's result for a unit
+varies with the order of the netlist that it reads, and that form changes
+the order and costs area in other units.
 
 Clocks and resets
 -----------------
@@ -180,11 +166,11 @@ STATUS bit once, and an event taken just before a core reset is not sent
 again after it.
 
 The AHB-Lite slave completes an ERROR response that has begun whatever the
-fabric's internal reset does: its second cycle drives HREADYOUT high. Release
-1.4 changed the slave to do so. The reason is the failing case of the
-directed bench ``ahb_error_reset_tb``, in which ``rst_fab_n`` falls just
-before an ERROR's first cycle and the internal reset then held HREADYOUT low
-in the second.
+fabric's internal reset does: its second cycle drives HREADYOUT high. The
+reason is that ``rst_fab_n`` may fall just before an ERROR's first cycle,
+and an internal reset that held HREADYOUT low in the second cycle would cut
+the two-cycle response that AHB-Lite requires. The directed bench
+``ahb_error_reset_tb`` covers this case.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -379,12 +365,9 @@ net that holds a port register, and that leaf then has one stage more.
 The same step lifts the early tail of ``clk_core``: a leaf or clock gate
 whose earliest sink lies more than 62 ps below the latest sink of the
 clock gets a delay buffer, round by round, as long as its own latest sink
-stays within 3 ps of that latest sink. Skew is judged on each sink's late
-arrival, and run r28's tree gave 79.1 ps against the 80 ps limit, set by
-ten sinks below 272 ps. The tree stage of run r28's placed database with
-this step (run r29t) added 41 delay buffers in place of 19 and estimated
-61.6 ps of skew in place of 77.7 ps, with 1,873 hold buffers in place of
-1,902 and setup slack of 17.8 ps in place of 19.0 ps.
+stays within 3 ps of that latest sink. The reason is that skew is judged on
+each sink's late arrival, so a few early sinks set it as surely as the
+latest ones.
 
 Budget
 ~~~~~~
