@@ -188,7 +188,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
-	$(MAKE) ahb-error-test ahb-error-test-fault
+	$(MAKE) ahb-error-test ahb-error-test-fault status-reset-test status-reset-test-fault
 
 ci-flow:
 	$(MAKE) -j1 place THREADS=$(THREADS)
@@ -373,6 +373,32 @@ ahb-error-test-fault:
 	  { echo "ahb_error_reset_tb failed but not on the cut ERROR response, see $(AHB_ERROR_BUILD)/cut.log"; exit 1; }
 	@echo "ahb_error_reset_tb failed on the copy whose reset cuts the ERROR response, as it should:"; \
 	  grep "^BENCH FAIL" $(AHB_ERROR_BUILD)/cut.log
+
+# STATUS EVENTS ACROSS A CORE RESET
+# A directed bench that drops a fill beat and pulls rst_core_n low k core cycles later, k from 0 to 40 at three
+# clk_fab phases. FILL_LOST must be read once whether or not software clears it during the reset, and must reach
+# the fabric within 16 fabric cycles. It also runs once on a copy whose core reset cuts the status handshake,
+# as the status crossing did before, where it must report FILL_LOST twice.
+STATUS_RESET_BUILD := build/status_reset
+.PHONY: status-reset-test status-reset-test-fault
+status-reset-test:
+	@mkdir -p $(STATUS_RESET_BUILD)
+	SIM_OUT=$(STATUS_RESET_BUILD)/sim scripts/sim.sh status_reset_tb tb/status_reset_tb.sv > $(STATUS_RESET_BUILD)/bench.log 2>&1 || true
+	@grep -v "^- " $(STATUS_RESET_BUILD)/bench.log | tail -1 | grep -qx "BENCH PASS" || \
+	  { echo "status_reset_tb did not pass, see $(STATUS_RESET_BUILD)/bench.log"; tail -5 $(STATUS_RESET_BUILD)/bench.log; exit 1; }
+	@grep -v "^- " $(STATUS_RESET_BUILD)/bench.log | tail -2
+
+status-reset-test-fault:
+	@mkdir -p $(STATUS_RESET_BUILD)/cut
+	python3 tests/cases/status_reset_cut.py rtl/status_crossing.sv $(STATUS_RESET_BUILD)/cut/status_crossing.sv
+	SIM_OUT=$(STATUS_RESET_BUILD)/sim_cut SIM_RTL_DIR=$(STATUS_RESET_BUILD)/cut scripts/sim.sh status_reset_tb \
+	  tb/status_reset_tb.sv > $(STATUS_RESET_BUILD)/cut.log 2>&1 || true
+	@if grep -q "^BENCH PASS" $(STATUS_RESET_BUILD)/cut.log; then \
+	  echo "status_reset_tb passed the copy whose core reset cuts the status handshake"; exit 1; fi
+	@grep -q "^BENCH FAIL: report k [0-9]*, .*: FILL_LOST reported twice" $(STATUS_RESET_BUILD)/cut.log || \
+	  { echo "status_reset_tb failed but not on FILL_LOST reported twice, see $(STATUS_RESET_BUILD)/cut.log"; exit 1; }
+	@echo "status_reset_tb failed on the copy whose core reset cuts the status handshake, as it should:"; \
+	  grep "^BENCH FAIL" $(STATUS_RESET_BUILD)/cut.log
 
 # ACCUMULATOR SATURATION
 # A unit bench of the accumulator that drives totals past both limits and back, which the top-level bench

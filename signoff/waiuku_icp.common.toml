@@ -55,3 +55,8 @@ reason = "transfer registers hold still from request to acknowledge, and the rec
 [[extra_bench]]
 top = "ahb_error_reset_tb"
 files = ["tb/ahb_error_reset_tb.sv"]
+
+# STATUS EVENTS ACROSS A CORE RESET
+[[extra_bench]]
+top = "status_reset_tb"
+files = ["tb/status_reset_tb.sv"]
