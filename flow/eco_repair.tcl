@@ -67,6 +67,68 @@ source flow/hold_report.tcl
 set handle [open $build_dir/reports/eco_${mode}_hold_classes.txt w]
 report_hold_classes $handle "$mode at FF before the repair on extracted wires, endpoints within $eco_hold_margin ps" \
   [hold_endpoints fast $eco_hold_margin]
+# CONSTANT GATES
+# OpenSTA takes the output of a gate whose inputs are all tied as a constant, and repair_design left such a net at
+# 0.322 ns at SS on run r31 (20 inputs on an XNOR2x1), which the sign-off's slew check counts as any other. An
+# XNOR2x2 in its place gave 0.184 ns on the same wires. Each such gate with eco_constant_loads loads or more takes
+# the strongest usable cell of its function and threshold voltage.
+proc tied_input {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc drive_strength {name} {
+  if {![regexp {x(p)?([0-9]+)(?:p([0-9]+))?f?_ASAP7} $name -> below_one whole part]} {
+    return 0
+  }
+  if {$below_one ne ""} {
+    return "0.$whole"
+  }
+  return [expr {$part eq "" ? $whole : "$whole.$part"}]
+}
+proc usable {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+  set inputs {}
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $net
+    }
+  }
+  if {![llength $inputs] || $output eq "NULL" || [llength [$output getITerms]] - 1 < $eco_constant_loads} continue
+  if {[lsearch [lmap iterm $inputs {tied_input $iterm}] 0] >= 0} continue
+
+  set cell [lindex [get_lib_cells $master] 0]
+  set best $master
+  foreach candidate [get_lib_cells *_ASAP7_75t_[lindex [split $master _] end]] {
+    set name [get_name $candidate]
+    if {[usable $name] && [drive_strength $name] > [drive_strength $best] && [sta::equiv_cells $cell $candidate]} {
+      set best $name
+    }
+  }
+  puts "constant gate [$inst getName] ($master, [expr {[llength [$output getITerms]] - 1}] loads): $best"
+  if {$best ne $master} {
+    $inst swapMaster [$db findMaster $best]
+  }
+}
+
 # Slew and capacitance first, on the extracted wires of this mode
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10

@@ -5,6 +5,8 @@ set eco_hold_margin 4
 set eco_hold_buffer_percent 2
 set eco_slew_margin 10
 set eco_cap_margin 5
+# A gate of tied inputs with this many loads or more takes the strongest cell of its function
+set eco_constant_loads 8
 
 # INCREMENTAL ROUTING
 # A pin that loses its access point takes the nets of every cell within this many um with it
