@@ -5,8 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r30, a ``make signoff`` from a clean checkout whose
-build is release 1.4's (signed off by the release run on it), whose
+are those of run r31, a ``make signoff`` from a clean checkout whose
+build is release 1.5's (signed off by the release run on it), whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -57,10 +57,11 @@ later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
 and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again since). The project's
 figures script judges the specification's 80 ps skew and 350 ps insertion
 limits on each sink's late arrival, with that driver at the port and the
-constraints' 5% late derate: 62.6 ps and 274.7 to 337.3 ps at SS on run
-r30. The scripts of releases 1.0 to 1.3 took the midpoint there instead
+constraints' 5% late derate: 60.1 ps and 273.8 to 333.9 ps at SS on run
+r31. The scripts of releases 1.0 to 1.3 took the midpoint there instead
 (252.5 to 315.9 ps for run r27, and the earlier releases' figures below). Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.3 (run r27) gave
+here, which match the Liberty views. Release 1.4 (run r30) gave
+241.8/273.7/299.5 ps at SS here; release 1.3 (run r27) gave
 238.4/273.7/301.8 ps at SS here; release 1.2 (run r26) gave
 236.7/271.4/298.9 ps at SS here and 250.7 to 312.8 ps in the figures
 script; release 1.1 (run r24) gave
@@ -71,26 +72,26 @@ to 299.2 ps.
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    241.8/273.7/299.5  r30        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    154.2/173.8/190.4  r30        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     147.0/160.6/174.8  r30        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     87.2/97.5/107.7    r30        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     167.8/174.7/180.8  r30        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     118.0/124.1/129.3  r30        hand-off, OpenSTA
-port registers from their mean at SS      core 16.6,         r30        sign-off ``clocks``
-                                          fab 12.4, noc 6.9
-``fill_`` registers from their own mean   15.7               r30        figures script
+clk_core insertion at SS, min/mean/max    240.3/273.4/296.1  r31        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    151.2/173.6/191.0  r31        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     141.9/164.0/193.3  r31        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     85.3/99.7/118.3    r31        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     167.7/175.8/182.7  r31        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     118.0/125.0/130.9  r31        hand-off, OpenSTA
+port registers from their mean at SS      core 13.4,         r31        sign-off ``clocks``
+                                          fab 26.4, noc 8.1
+``fill_`` registers from their own mean   18.0               r31        figures script
 clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
                                                                         with and without it
-setup slack at SS, func                   +27.4              r30        sign-off
-hold slack, worst mode and corner         +4.0               r30        sign-off
-power at the workload (estimate)          62.5 mW, SRAMs     r30        sign-off ``power``
+setup slack at SS, func                   +13.6              r31        sign-off
+hold slack, worst mode and corner         +4.0               r31        sign-off
+power at the workload (estimate)          62.5 mW, SRAMs     r31        sign-off ``power``
                                           41.2 mW
-static IR drop, VDD (estimate)            0.99% (7.0 mV)     r30        sign-off ``ir``
-static IR drop, VSS (estimate)            0.52% (3.6 mV)     r30        sign-off ``ir``
-chip share of the 3% at the pins, VDD     2.01% (14.0 mV)    r30        3% less the block's
-chip share of the 3% at the pins, VSS     2.48% (17.4 mV)    r30        3% less the block's
-scan chains, flops per chain              core 341 to 342,   r30        scan shift on the final database
+static IR drop, VDD (estimate)            1.01% (7.1 mV)     r31        sign-off ``ir``
+static IR drop, VSS (estimate)            0.53% (3.7 mV)     r31        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.99% (13.9 mV)    r31        3% less the block's
+chip share of the 3% at the pins, VSS     2.47% (17.3 mV)    r31        3% less the block's
+scan chains, flops per chain              core 341 to 342,   r31        scan shift on the final database
                                           fab 274 to 275,
                                           noc 294
 ========================================= ================== ========== =====================
@@ -241,7 +242,7 @@ The block holds 65 groups of spare gates and 21 spare scan flops in its
 base layers for metal-only fixes (specification, ECO provision).
 ``doc/spare_list.txt`` gives every spare with its type, instance, place
 (centre, um) and state, and each flop's clock. It is written by ``make
-spare-list`` from the final database, at present run r30's.
+spare-list`` from the final database, at present run r31's.
 
 =============== ====== =================================================
 Type            Count  Note
@@ -281,7 +282,9 @@ The base folder must hold the release's ``final.odb``, ``final.def`` and
 other. With no base, the stage builds it again from the commit that
 ``eco/base_commit`` names, in ``build/base``, and checks the digests. Run
 r30 took 1 h 45 min to its GDS at 8 threads, beside a CI run for part of
-that time. The patched database,
+that time. The stage patches the RTL of the checkout that runs it, so it
+must run at a commit whose RTL is the base's. The base of ``eco/trial``
+is release 1.4's build, and its stage runs at commit 26b25c5. The patched database,
 DEF, GDS and netlist are written to ``build/eco/NAME/flow``, with the spares
 used, the nets rerouted and each layer whose wires changed under
 ``reports/``. The stage stops on a setup miss that needs a pin swap or a
@@ -290,11 +293,11 @@ spare buffer by hand, and on any fix that would need a base-layer change.
 Open items
 ----------
 
-None for integration of the base. Release 1.4 (run r30 and the release run
-on its build) is signed off, and every own check passed on r30's final
-database, the spare check and the rules check among them: all 339
-clock-trunk nets lie on M6 and M7 outside their pin windows (4,007 um on
-M6 and 3,515 um on M7), and no shape stands on or within spacing of a kept
+None for integration of the base. Release 1.5 (run r31 and the release run
+on its build) is signed off, and every own check passed on r31's final
+database, the spare check and the rules check among them: all 337
+clock-trunk nets lie on M6 and M7 outside their pin windows (4,021 um on
+M6 and 3,475 um on M7), and no shape stands on or within spacing of a kept
 track. The metal-only ECO stage has not yet produced a change that signs
 off: the trial's sign-off on release 1.4's base (run eco4) failed on slew,
 corner spacing, the cell goals and the record (the trial's records give

@@ -44,6 +44,8 @@ r29t   tree stage     e256bfb   74,154       +17.8      0          -8.3    n/a  
 r29    global route   e256bfb   76,035       +5.1       0          +6.0    0         n/a       47,703    n/a
 r30    release        5cbae51   74,725       +27.4      0          +4.0    0         0         47,703    2,183
 eco4   ECO sign-off   e32c45b   74,725       +27.4      0          +4.1    0         3         47,703    2,183
+r31    sign-off       5c5c287   74,388       +13.6      0          +4.0    0         0         47,703    2,159
+r31    release        3e5f8fb   74,388       +13.6      0          +4.0    0         0         47,703    2,159
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -90,3 +92,7 @@ Run r30 is release 1.4: ``make signoff`` of 5cbae51 from a clean clone, with the
 (``r30_release.rst``); its cell count is the sign-off's.
 Run eco4 is the trial ECO on r30's database, from a clean clone of e32c45b (``eco_trial_1_4.rst``); its DRC column
 is the sign-off deck's three corner-spacing markers, and its routing check found nine corner-spacing pairs.
+Run r31 is release 1.5: ``make signoff`` of 5c5c287 from a clean clone, whose sign-off failed ``electrical`` on one
+constant net's slew (0.3221 ns) and ``record``, then ``make signoff`` again in the same clone moved to 3e5f8fb, which
+reran the ECO stage and what follows it, with the record and release runs on its build (``r31_release.rst``). Its
+cell count is the sign-off's, and both rows have the same cell and hold-buffer counts.

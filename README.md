@@ -12,43 +12,50 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r30, the build of release 1.4. The ten macros stand
+The routed block of run r31, the build of release 1.5. The ten macros stand
 in one row north of centre, with the logic in the bands north and south of
 it. The clock trunks are drawn in red over the cell outlines, the 65 spare
 gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.4 (commit 26b25c5) is the signed-off release.** Its
-build, run r30, `make signoff` on 8 threads of commit 5cbae51 from a clean
-checkout with an empty build folder beside the locked limits, gave 28
-checks passed, the three goals and `rtl` among them, and failed only
-`record`, since the recorded figures were release 1.3's: cell area
-11,280.7 um2 (limit 11,300), power 62.53 mW (limit 72.0) and 21.34 mW
-outside the SRAMs (limit 22.2), setup +27.4 ps and hold +4.0 ps.
-`signoff run --record` on r30's build wrote `runs/signoff.csv` again
-(SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml --release` on
-r30's build, from a clean clone of 26b25c5 beside the locked limits, gave
-SIGNOFF PASS with 29 checks passed, the lock, the goals and the record
-among them. Every own check passed on r30's final database
-(`make -k own-checks`, run after the sign-off, since `make signoff` stops
-when the sign-off fails). Record: `runs/r30_release.rst`.
+**Status: release 1.5 (see the releases table) is the signed-off release.** Its
+build, run r31, is `make signoff` on 8 threads from a clean checkout of
+commit 5c5c287 with an empty build folder beside the locked limits. Its
+first sign-off failed `electrical` on one constant net's slew (0.3221 ns
+against 0.32). Commit 3e5f8fb mends the ECO stage, and `make signoff` in
+the same clone moved to 3e5f8fb reran the ECO stage and what follows. That
+sign-off passed 28 checks, the three goals and `rtl` among them, and
+failed only `record`, since the recorded figures were release 1.4's. It
+gave cell area 11,233.6 um2 (limit 11,300), power 62.46 mW (limit 72.0)
+and 21.27 mW outside the SRAMs (limit 22.2), setup +13.6 ps and hold
++4.0 ps. `signoff run --record` on r31's build wrote `runs/signoff.csv` again
+(SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml
+--release` on r31's build, from a clean clone of the release commit beside
+the locked limits, is its release run. Every own check passed on r31's
+final database (`make -k own-checks`, run after the sign-off, since `make
+signoff` stops when the sign-off fails). Record: `runs/r31_release.rst`.
 
-Release 1.4 completes an AHB-Lite ERROR response that has begun, whatever
-the fabric's internal reset does, and judges the core clock's skew and
-insertion on each sink's late arrival; see the changes below. The trial
-ECO, a sticky WITHDRAWN status flag built from spare cells in metal only,
-has **not** signed off. Its sign-off on release 1.4's base, run eco4,
-passed 25 checks, `frozen` among them with only the three spare flops
-that it takes into use excepted, and failed five: slew on one spare
-gate's input (0.345 ns at SS), corner spacing on M2 and M3 between
-rerouted and held nets, the cell goals, held at 0 (the three flops
-renamed after their registers count as removed and added, though each
-keeps its master and site), and the record. The trial stays open in
-`signoff/pending` (`eco_trial`). Records: `runs/eco_1_3.rst` (spares,
-1.2 against 1.3, the stamps), `runs/eco_trial_1_3.rst` (runs eco1 and
-eco2 on release 1.3's base) and `runs/eco_trial_1_4.rst` (run eco4 on
-release 1.4's base).
+Release 1.5 mends the status crossing, so that an event that has reached
+the fabric is not sent again after a core reset; see the changes below.
+
+Release 1.4 (commit 26b25c5) was signed off by run r30, `make signoff` of
+commit 5cbae51 from a clean checkout, and by its record and release runs
+(SIGNOFF PASS, 29 checks; cell area 11,280.7 um2, power 62.53 mW, 21.34 mW
+outside the SRAMs; `runs/r30_release.rst`). The trial ECO, a sticky
+WITHDRAWN status flag built from spare cells in metal only, has **not**
+signed off. Its stage patches this checkout's RTL, which from release 1.5
+on differs from its base's in the status crossing, so it runs at commit
+26b25c5 on release 1.4's build. Its sign-off there, run eco4, passed 25
+checks, `frozen` among them with only the three spare flops that it takes
+into use excepted, and failed five: slew on one spare gate's input
+(0.345 ns at SS), corner spacing on M2 and M3 between rerouted and held
+nets, the cell goals, held at 0 (the three flops renamed after their
+registers count as removed and added, though each keeps its master and
+site), and the record. The trial stays open in `signoff/pending`
+(`eco_trial`). Records: `runs/eco_1_3.rst` (spares, 1.2 against 1.3, the
+stamps), `runs/eco_trial_1_3.rst` (runs eco1 and eco2 on release 1.3's
+base) and `runs/eco_trial_1_4.rst` (run eco4 on release 1.4's base).
 
 Release 1.3 (commit e4f5958) was signed off by run r27, `make signoff` of
 commit c0aa524 from a clean checkout (SIGNOFF PASS, 29 checks; cell area
@@ -61,7 +68,7 @@ Release 1.2 (commit ce6f11b) was signed off by run r26 and its release run
 (`runs/r26_release.rst`), release 1.1 (commit 7239ee4) by run r24 and its
 release run, and release 1.0 (commit f2fa1ea) by run r15 and its release
 run; run r20 built f2fa1ea again from a clean clone with r15's figures.
-None of these commits changed, and none was built again for release 1.4.
+None of these commits changed, and none was built again for release 1.5.
 
 ## Releases
 
@@ -72,6 +79,7 @@ None of these commits changed, and none was built again for release 1.4.
 | 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
 | 1.4 | 26b25c5 | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
+| 1.5 | the commit that adds `runs/r31_release.rst` | r31 (`make signoff` of 5c5c287 from a clean checkout, then of 3e5f8fb in the same clone from the ECO stage), with the record and release runs on r31's build | SIGNOFF PASS; 143.51 points/us; setup +13.6 ps, hold +4.0 ps; cell area 11,233.6 um2; power 62.46 mW (21.27 mW outside the SRAMs); clk_core late-arrival skew 60.1 ps, insertion 273.8 to 333.9 ps; 74,388 cells at sign-off; 2,159 hold buffers | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -176,6 +184,28 @@ and resets, Accumulator, Clocking):
 No ECO scripts or metal patches were written for the AHB-Lite mend: it
 was laid out in a new run.
 
+Release 1.5 changes, each with its reason in the specification (Clocks
+and resets) or in the flow script:
+
+- `rtl/status_crossing.sv`: the status request and the pending events are
+  cleared only by a fabric reset, and the snapshot gate opens on every
+  load, in a core reset too (commit 5c5c287). Before, a core reset that
+  followed an event after the fabric had taken its snapshot, but before
+  the acknowledge came back, set the STATUS bit again after software had
+  cleared it (k = 10 to 20 core cycles in the directed bench). The directed bench `tb/status_reset_tb.sv` (249 cases,
+  `make status-reset-test`, in CI) fails on the earlier crossing
+  (`make status-reset-test-fault`) and passes on the mended one, with
+  every event reported once and at most 13 fabric cycles from a dropped
+  beat to the read that shows it, with or without a core reset;
+- the ECO stage gives a gate whose inputs are all tied, and that has 8 or
+  more loads, the strongest usable cell of its function (commit 3e5f8fb),
+  since OpenSTA takes such a net as a constant and `repair_design` left
+  one at 0.3221 ns on run r31.
+
+No ECO scripts or metal patches were written for the status crossing's
+mend: it was laid out in a new run. The trial ECO in `eco/trial` runs at
+commit 26b25c5, on release 1.4's build.
+
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
 its settings. The RTL changed after the freeze for the WALK_LIMIT
@@ -187,42 +217,43 @@ Release 1.2 changed one RTL comment, at the job's request, and no logic;
 release 1.3 changed no RTL (the trial ECO's change is a patch in
 `eco/trial` that main's RTL does not take). Release 1.4 changed one term of
 the AHB-Lite slave, for the ERROR response across a fabric reset
-(specification, Clocks and resets).
+(specification, Clocks and resets). Release 1.5 changed the status
+crossing, for STATUS events across a core reset (same section).
 
 ## Targets and results
 
-All figures are from run r30 (release 1.4, `runs/r30_release.rst`) unless
-the row says otherwise; 1.3's figure (run r27) follows in brackets where
-1.4 changed it.
+All figures are from run r31 (release 1.5, `runs/r31_release.rst`) unless
+the row says otherwise; 1.4's figure (run r30) follows in brackets where
+1.5 changed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput at N = MAC_COLUMNS = 4 | at least 142.8 points/us | 143.51 points/us, accepted and rejected points counted | sign-off bench |
-| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7% and branches 96.8% by the design's bench alone, 98.9% and 97.0% with the directed AHB-Lite bench; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
+| Bench, coverage, mutants | pass | pass (17 bench runs; lines 98.7% and branches 96.8% by the design's bench alone, 98.9% and 97.0% with the two directed benches; 29 of 30 mutants and 17 of 20 in control logic caught; four survivors listed in `signoff/pending`, three argued equivalent and one, survivor 90, not) | sign-off |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | sign-off |
-| Setup at SS, extracted (func) | 0 ps | +27.4 ps (1.3: +24.0) | sign-off |
-| Hold, every mode and corner | 0 ps | +4.0 ps (1.3: +3.9) | sign-off |
-| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.293 ns, 8.7 fF (1.3: 0.300 ns, 9.0 fF) | sign-off |
-| Clock slew at TT | 60 ps | 44.6 ps (1.3: 45.8) | sign-off |
-| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | late arrival: 62.6 ps, 274.7 to 337.3 ps (FF: 37.0 ps, 167.3 to 204.3 ps); run r28, the tree before the tail lift, gave 79.1 ps and 260.2 to 339.3 ps; 1.3's script judged the midpoint (63.4 ps, 252.5 to 315.9 ps); see the note below the table | figures script |
-| Port registers from their interface mean | 30 ps | within 15.7 ps on every interface (1.3: 27.9) | figures script |
+| Setup at SS, extracted (func) | 0 ps | +13.6 ps (1.4: +27.4) | sign-off |
+| Hold, every mode and corner | 0 ps | +4.0 ps | sign-off |
+| Slew and capacitance at every corner | 0.32 ns, 23.04 fF | 0.258 ns, 11.2 fF (1.4: 0.293 ns, 8.7 fF) | sign-off |
+| Clock slew at TT | 60 ps | 45.3 ps (1.4: 44.6) | sign-off |
+| Core skew, insertion delay at SS, extracted | 80 ps, 350 ps | late arrival: 60.1 ps, 273.8 to 333.9 ps (FF: 39.7 ps, 164.1 to 203.8 ps) (1.4: 62.6 ps, 274.7 to 337.3 ps); see the note below the table | figures script |
+| Port registers from their interface mean | 30 ps | within 18.0 ps on every interface (1.4: 15.7) | figures script |
 | Router markers | 0 | 0 | sign-off |
-| Static IR drop per rail | 3% | VDD 0.99%, VSS 0.52% (estimates; 1.3: 1.07%, 0.52%) | sign-off |
+| Static IR drop per rail | 3% | VDD 1.01%, VSS 0.53% (estimates; 1.4: 0.99%, 0.52%) | sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | sign-off |
 | Kept tracks, padding (routed) | zero violations | 0; 0 | rules script |
-| Clock-trunk wire on M6-M7 | all | all: 4,007 um on M6 and 3,515 um on M7 over 339 trunk nets, none below M6 outside the pin windows (1.3: 4,083 and 3,482 um over 360) | rules script |
+| Clock-trunk wire on M6-M7 | all | all: 4,021 um on M6 and 3,475 um on M7 over 337 trunk nets, none below M6 outside the pin windows (1.4: 4,007 and 3,515 um over 339) | rules script |
 | Die area | 48,708.5 to 48,709.0 um2 | 48,708.9 um2 (311.04 x 156.60 um) | sign-off |
-| Hold buffers | (reported) | 2,183 (1.3: 2,204; 1.0: 4,160) | final netlist |
-| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 72,132 placed, 74,725 at sign-off, 952 of them spare cells (845 gates, 21 flops, 86 ties) (1.3: 72,038 and 74,653) | flow report, sign-off |
-| SLVT share of cells | at most 35% | 3.3% (1.3: 2.9%) | figures script |
+| Hold buffers | (reported) | 2,159 (1.4: 2,183; 1.0: 4,160) | final netlist |
+| Placed instances | about 50,000 (estimate, ceiling 100,000); planned at N = 4: about 72,000 placed | 71,831 placed, 74,388 at sign-off, 952 of them spare cells (845 gates, 21 flops, 86 ties) (1.4: 72,132 and 74,725) | flow report, sign-off |
+| SLVT share of cells | at most 35% | 2.5% (1.4: 3.3%) | figures script |
 | Starting utilization | 48% | 48.0% | figures script |
 | Scan chains | one domain each, at most 360 flops | 34 chains, at most 342 flops; all 34 shift on the final database | floorplan check, scan shift |
-| Spare gates within reach | each type within 30 um of every standard cell | worst 26.33 um (XOR2), 773,905 cells | spare check |
-| Spare flops within reach | one of the register's clock within 60 um | worst 50.38 um (clk_core), 49.95 (clk_fab), 49.68 (clk_noc) (1.3: 49.73, 46.60, 49.68) | spare check |
-| Power at the workload | at most 72.0 mW | 62.53 mW (estimate, SRAMs 41.19 mW; 1.3: 62.48 mW) | sign-off |
-| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.34 mW (1.3: 21.29 mW) | sign-off |
-| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,280.7 um2 (1.3: 11,253.4) | sign-off |
-| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met: run eco4 on release 1.4's base kept the base layers (`frozen` 14 of 14, excepting only the three spare flops taken into use, V6 to M9 unchanged) and passed `rtl`, `equiv` and `slack`, and failed `electrical` (slew 0.345 ns on one spare gate's input), `routing` and `drc` (corner spacing on M2 and M3), `goals` (`cells_added` and `cells_removed` 3 each, the three flops renamed after their registers, with masters and sites kept) and `record` (`runs/eco_trial_1_4.rst`) | trial's sign-off |
+| Spare gates within reach | each type within 30 um of every standard cell | worst 26.16 um (XOR2), 775,144 cells (1.4: 26.33 um) | spare check |
+| Spare flops within reach | one of the register's clock within 60 um | worst 49.19 um (clk_core), 49.03 (clk_fab), 49.68 (clk_noc) (1.4: 50.38, 49.95, 49.68) | spare check |
+| Power at the workload | at most 72.0 mW | 62.46 mW (estimate, SRAMs 41.19 mW; 1.4: 62.53 mW) | sign-off |
+| Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.27 mW (1.4: 21.34 mW) | sign-off |
+| Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,233.6 um2 (1.4: 11,280.7) | sign-off |
+| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met, and not run on release 1.5's base: run eco4 on release 1.4's base kept the base layers (`frozen` 14 of 14, excepting only the three spare flops taken into use, V6 to M9 unchanged) and passed `rtl`, `equiv` and `slack`, and failed `electrical` (slew 0.345 ns on one spare gate's input), `routing` and `drc` (corner spacing on M2 and M3), `goals` (`cells_added` and `cells_removed` 3 each, the three flops renamed after their registers, with masters and sites kept) and `record` (`runs/eco_trial_1_4.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
 are measured on different bases. The figures script, which judges the
@@ -299,7 +330,9 @@ directed bench of ERROR responses to the function part, passed in 1,228 s
 synthesis renaming of release 1.4, passed in 1,380 s (23 min) while run
 r30 used 8 threads beside it. A dry run of commit 994021c (release 1.4
 with its records) passed in 1,755 s (29 min 15 s), with the release run
-beside it for its first six minutes.
+beside it for its first six minutes. A dry run of commit 1a59dbd, which
+adds the directed bench of STATUS events, passed in 1,644 s (27 min 24 s)
+while run r31 used 8 threads beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
