@@ -69,9 +69,15 @@ r31; of them only ``excepted_endpoints`` (7,704 to 7,600) had been outside
 its tolerance.
 
 The release run, ``signoff run signoff/waiuku_icp.toml --release -j 8`` on
-r31's build from a clean clone of the commit that adds this record and the
-new ``runs/signoff.csv``, beside the locked limits, is release 1.5's
-sign-off.
+r31's build from a clean clone of commit 21f5b47 (which adds this record
+and the new ``runs/signoff.csv``) beside the locked limits, gave::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS waiuku_icp: 29 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults
+
+Release 1.5 is commit 21f5b47.
 
 Figures
 -------
@@ -145,6 +151,11 @@ What was not run
   on r31's database: its stage patches this checkout's RTL, which from
   release 1.5 on differs from the base's in the status crossing. It runs
   at commit 26b25c5 on release 1.4's build (``eco_trial_1_4.rst``).
+- The directed bench drives FILL_LOST alone, not WALK_ERROR or OVERFLOW,
+  which share the path, at three fixed clock phases, and Verilator models
+  no metastability. On the mended crossing every event is read in the
+  core reset, so the branch for an event read only after it runs on the
+  earlier copy alone.
 - r31 was not built a second time from a clean clone of 3e5f8fb. Its
   stages up to detailed routing are those of 5c5c287, whose inputs 3e5f8fb
   does not change.

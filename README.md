@@ -19,7 +19,7 @@ gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.5 (see the releases table) is the signed-off release.** Its
+**Status: release 1.5 (commit 21f5b47) is the signed-off release.** Its
 build, run r31, is `make signoff` on 8 threads from a clean checkout of
 commit 5c5c287 with an empty build folder beside the locked limits. Its
 first sign-off failed `electrical` on one constant net's slew (0.3221 ns
@@ -31,8 +31,9 @@ gave cell area 11,233.6 um2 (limit 11,300), power 62.46 mW (limit 72.0)
 and 21.27 mW outside the SRAMs (limit 22.2), setup +13.6 ps and hold
 +4.0 ps. `signoff run --record` on r31's build wrote `runs/signoff.csv` again
 (SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml
---release` on r31's build, from a clean clone of the release commit beside
-the locked limits, is its release run. Every own check passed on r31's
+--release` on r31's build, from a clean clone of 21f5b47 beside the locked
+limits, gave SIGNOFF PASS with 29 checks passed, the lock, the goals and
+the record among them. Every own check passed on r31's
 final database (`make -k own-checks`, run after the sign-off, since `make
 signoff` stops when the sign-off fails). Record: `runs/r31_release.rst`.
 
@@ -79,7 +80,7 @@ None of these commits changed, and none was built again for release 1.5.
 | 1.2 | ce6f11b | r26 (`make signoff` from a clean checkout), with the release run on r26's build | SIGNOFF PASS; 143.51 points/us; setup +21.5 ps, hold +4.1 ps; cell area 11,171.4 um2; power 62.44 mW (21.25 mW outside the SRAMs); starting utilization 0.480; 63,741 synthesized cells, 73,624 at sign-off; 2,163 hold buffers | see below |
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
 | 1.4 | 26b25c5 | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
-| 1.5 | the commit that adds `runs/r31_release.rst` | r31 (`make signoff` of 5c5c287 from a clean checkout, then of 3e5f8fb in the same clone from the ECO stage), with the record and release runs on r31's build | SIGNOFF PASS; 143.51 points/us; setup +13.6 ps, hold +4.0 ps; cell area 11,233.6 um2; power 62.46 mW (21.27 mW outside the SRAMs); clk_core late-arrival skew 60.1 ps, insertion 273.8 to 333.9 ps; 74,388 cells at sign-off; 2,159 hold buffers | see below |
+| 1.5 | 21f5b47 | r31 (`make signoff` of 5c5c287 from a clean checkout, then of 3e5f8fb in the same clone from the ECO stage), with the record and release runs on r31's build | SIGNOFF PASS; 143.51 points/us; setup +13.6 ps, hold +4.0 ps; cell area 11,233.6 um2; power 62.46 mW (21.27 mW outside the SRAMs); clk_core late-arrival skew 60.1 ps, insertion 273.8 to 333.9 ps; 74,388 cells at sign-off; 2,159 hold buffers | see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -196,7 +197,12 @@ and resets) or in the flow script:
   `make status-reset-test`, in CI) fails on the earlier crossing
   (`make status-reset-test-fault`) and passes on the mended one, with
   every event reported once and at most 13 fabric cycles from a dropped
-  beat to the read that shows it, with or without a core reset;
+  beat to the read that shows it, with or without a core reset. The bench
+  drives FILL_LOST alone, not WALK_ERROR or OVERFLOW, which share the
+  path, at three fixed clock phases, and Verilator models no
+  metastability. On the mended crossing every event is read in the core
+  reset, so the branch for an event read only after it runs on the
+  earlier copy alone;
 - the ECO stage gives a gate whose inputs are all tied, and that has 8 or
   more loads, the strongest usable cell of its function (commit 3e5f8fb),
   since OpenSTA takes such a net as a constant and `repair_design` left
@@ -332,7 +338,9 @@ r30 used 8 threads beside it. A dry run of commit 994021c (release 1.4
 with its records) passed in 1,755 s (29 min 15 s), with the release run
 beside it for its first six minutes. A dry run of commit 1a59dbd, which
 adds the directed bench of STATUS events, passed in 1,644 s (27 min 24 s)
-while run r31 used 8 threads beside it.
+while run r31 used 8 threads beside it, and one of commit 21f5b47
+(release 1.5 with its records) in 1,356 s (22 min 36 s), with the release
+run beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
