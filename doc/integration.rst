@@ -52,22 +52,16 @@ Clock insertion is measured from the clock port, with the ideal edge that
 the Liberty views assume there, to the rising clock pin of every register
 and SRAM. Each sink is taken midway between its early and late arrival, on
 the hand-off's SPEF, in the session that writes the corner's Liberty view
-(``reports/clock_insertion_<corner>.txt``). The sign-off's mean arrival is
-later at SS, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC
-and leaves the SRAMs out (run r24: 9.2 to 14.9 ps; not measured again since). The project's
-figures script judges the specification's 80 ps skew and 350 ps insertion
-limits on each sink's late arrival, with that driver at the port and the
-constraints' 5% late derate: 60.1 ps and 273.8 to 333.9 ps at SS on run
-r31. The scripts of releases 1.0 to 1.3 took the midpoint there instead
-(252.5 to 315.9 ps for run r27, and the earlier releases' figures below). Balance the chip-level tree to the figures
-here, which match the Liberty views. Release 1.4 (run r30) gave
-241.8/273.7/299.5 ps at SS here; release 1.3 (run r27) gave
-238.4/273.7/301.8 ps at SS here; release 1.2 (run r26) gave
-236.7/271.4/298.9 ps at SS here and 250.7 to 312.8 ps in the figures
-script; release 1.1 (run r24) gave
-228.4/270.0/292.9 ps at SS here (min/mean/max) and 242.3 to 306.9 ps in
-the figures script; release 1.0 (run r15) 232.9/266.6/285.2 ps and 246.9
-to 299.2 ps.
+(``reports/clock_insertion_<corner>.txt``). Balance the chip-level tree to
+these figures, which match the Liberty views.
+
+The sign-off's ``clocks`` check reads a later mean at SS, 287.5 ps on
+``clk_core``, 179.1 ps on ``clk_fab`` and 185.2 ps on ``clk_noc`` for run
+r31, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC and
+averages the port registers alone. The project's figures script judges
+the specification's 80 ps skew and 350 ps insertion limits on each sink's
+late arrival, with that driver at the port and the constraints' 5% late
+derate: 60.1 ps and 273.8 to 333.9 ps at SS on run r31.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
@@ -81,8 +75,6 @@ clk_noc insertion at FF, min/mean/max     118.0/125.0/130.9  r31        hand-off
 port registers from their mean at SS      core 13.4,         r31        sign-off ``clocks``
                                           fab 26.4, noc 8.1
 ``fill_`` registers from their own mean   18.0               r31        figures script
-clock-to-output arcs with the driver      9.8 to 16.5 longer r07        SS view written
-                                                                        with and without it
 setup slack at SS, func                   +13.6              r31        sign-off
 hold slack, worst mode and corner         +4.0               r31        sign-off
 power at the workload (estimate)          62.5 mW, SRAMs     r31        sign-off ``power``
@@ -209,16 +201,18 @@ Routing over the block
   turns from a kept M6 track to a kept M7 track at any crossing.
   ``make check-crossings`` places the technology's default VIA67 at each of
   the 475,308 crossings and finds no pin or obstruction of the abstract on
-  M6, V6 or M7 within minimum spacing of its cut or enclosures (the
-  abstracts of runs r15 and r24). The via fits with no margin, because its enclosures extend
-  only along the tracks. End-of-line and corner spacing are not checked.
+  M6, V6 or M7 within minimum spacing of its cut or enclosures (run
+  r31's abstract, among the own checks). The via fits with no margin,
+  because its enclosures extend only along the tracks. End-of-line and
+  corner spacing are not checked.
 - Every other route and every top-level cell keeps out of the block's
   outline.
 
 ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole of M6 and
 M7, and the default bloated abstract still covers 488 of the 489 kept M6
-tracks and 457 of the 972 kept M7 tracks (run r07). We therefore cut the openings into the whole-layer abstract with
-``scripts/abstract_lef.py``. The read-back checks on the abstract that no
+tracks and 457 of the 972 kept M7 tracks (run r07). The openings are
+therefore cut into the whole-layer abstract by ``scripts/abstract_lef.py``.
+The read-back checks on the abstract that no
 kept track is under an obstruction and that obstructions and channels
 together cover M6 and M7.
 

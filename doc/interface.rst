@@ -275,7 +275,7 @@ one. When the head of a pass reaches the transform:
 - otherwise, if CTRL.KEEP_POSE is 1 and a pose is active, the head is taken
   with that pose;
 - otherwise the transform takes no point (``pt_ready`` is low) until a
-  commit arrives.
+  commit arrives, or until KEEP_POSE 1 applies while a pose is active.
 
 Every point of the pass then uses the active pose, and every setting that
 came with it, whatever commits arrive later. A core reset clears both the
@@ -390,9 +390,9 @@ except as follows. An ERROR response takes two cycles, as AHB-Lite requires.
   DIR_CMD gets ERROR and has no effect.
 - While CORE_RESET is 1, a write to COMMIT or DIR_CMD gets ERROR.
 - A write to CTRL is never refused. Its value applies to every walk that
-  starts, and to every head that reaches the transform, 8 or more core cycles
-  after the data phase of the write ends, or 28 or more when it waits for an
-  earlier CTRL value that is still crossing. It is sent again after every
+  starts, and to every head that reaches the transform, or waits there, 8 or
+  more core cycles after the data phase of the write ends, or 28 or more
+  when it waits for an earlier CTRL value that is still crossing. It is sent again after every
   core reset and every fabric reset, and after either reset it reaches the
   core before any commit.
 - A transfer whose data phase meets the internal reset of the fabric side,

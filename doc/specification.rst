@@ -572,8 +572,8 @@ Size
 The requirements estimate about 50,000 placed instances, with a ceiling of
 100,000. The estimate was made at N = 7, before the first synthesis.
 N is now 4, the lowest value of its range of 4 to 7, so no choice of N
-brings the block nearer. We therefore plan the size from what the function
-needs at N = 4. Nothing in the counts below is padding, and no function has
+brings the block nearer. The size is therefore planned from what the
+function needs at N = 4. Nothing in the counts below is padding, and no function has
 been cut to reach them.
 
 The synthesis of run r07 gives 65,949 standard cells and the ten SRAM

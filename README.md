@@ -97,11 +97,10 @@ changes):
   the shift-mode hold stage estimates clock wire on M5 (hold buffers 4,160
   to 2,576);
 - the ECO route gives guides to touched nets that the incremental global
-  route leaves without, and stops on a touched net without wire (run r18);
+  route leaves without, and stops on a touched net without wire;
 - the trunk stage's repair rounds leave holes of 0.036 um, not 0.12 um,
   in their M3 blockages around the trunks that stay, so that a repaired
-  trunk can no longer run on M3 beside a neighbour between its own pin
-  windows (run r21);
+  trunk cannot run on M3 beside a neighbour between its own pin windows;
 - power goals of 72 mW and 22.2 mW outside the SRAMs in the sign-off
   configuration; own reports of power by part, clock gating and leakage at
   SS; an own check that a V6 via fits at every crossing of kept M6 and M7
@@ -117,13 +116,13 @@ the RTL did not change except one comment:
   `runs/r26_release.rst`);
 - the tree stage's and the shift session's hold repair estimates clock
   wires on M7, as the trunks are routed, with a 4 ps margin in place of
-  8 ps; on release 1.1's views the M5 estimate put the FF clock arrival
-  13 to 67 ps above extraction and left most input ports one buffer or
-  more above their need (hold buffers 2,576 to 2,163);
+  8 ps, since an M5 estimate puts the FF clock arrival above extraction
+  and gives most input ports more hold buffers than they need (hold
+  buffers 2,576 to 2,163);
 - the ECO sessions read the extracted wires before the SDC, as the
   sign-off does, so that the port budgets take the sign-off's reference
-  register (run r25 failed hold by 0.4 ps at FF on `ahb_htrans[1]`,
-  where its ECO read +5.0 ps);
+  register and the ECO's hold repair at the ports sees the sign-off's
+  slack;
 - a cell-area goal of 11,300 um2 in the sign-off configuration;
   `scripts/area_units.py` (`make area-units`, with its fault test) gives
   cells and area by unit and class at synthesis and at sign-off;
@@ -163,21 +162,21 @@ and resets, Accumulator, Clocking):
 
 - `rtl/ahb_slave.sv`: the second cycle of an ERROR response drives
   HREADYOUT high whatever the fabric's internal reset does (commit
-  bc0c4ff). Before, a fall of `rst_fab_n` just ahead of an ERROR's first
-  cycle held HREADYOUT low and the transfer ended OKAY. The directed bench
+  bc0c4ff), so that every ERROR response ends as AHB-Lite requires, also
+  when `rst_fab_n` falls during it. The directed bench
   `tb/ahb_error_reset_tb.sv` (48 cases, `make ahb-error-test`, in CI)
   fails on the earlier slave (`make ahb-error-test-fault`);
 - synthesis names the flops of an array that memory inference widens
   after their registers, after mapping, so that the sign-off's RTL
-  comparison pairs the accumulator's select copies rightly (run r28 failed
-  it on the release 1.4 candidate); the mapped netlist is unchanged by the
-  names, and the accumulator's RTL is release 1.3's;
+  comparison pairs the accumulator's select copies rightly; the mapped
+  netlist is unchanged by the names, and the accumulator's RTL is release
+  1.3's;
 - the figures script judges clk_core's skew and insertion at SS on each
   sink's late arrival, not on the midpoint of early and late arrival;
 - the tree stage also lifts the early tail of clk_core: a leaf or clock
   gate whose earliest sink lies more than 62 ps below the latest gets a
-  delay buffer (late-arrival skew 79.1 ps on run r28's tree, 62.6 ps on
-  run r30's);
+  delay buffer, so that the late-arrival skew stays within the 80 ps
+  limit (62.6 ps on run r30);
 - the trial ECO's `[frozen]` exception names only the spare flops that
   it takes into use, its cell goals are 0, and its base is run r30's
   database (`eco/base.sha256`, `eco/base_commit` 5cbae51).
@@ -190,12 +189,12 @@ and resets) or in the flow script:
 
 - `rtl/status_crossing.sv`: the status request and the pending events are
   cleared only by a fabric reset, and the snapshot gate opens on every
-  load, in a core reset too (commit 5c5c287). Before, a core reset that
-  followed an event after the fabric had taken its snapshot, but before
-  the acknowledge came back, set the STATUS bit again after software had
-  cleared it (k = 10 to 20 core cycles in the directed bench). The directed bench `tb/status_reset_tb.sv` (249 cases,
-  `make status-reset-test`, in CI) fails on the earlier crossing
-  (`make status-reset-test-fault`) and passes on the mended one, with
+  load, in a core reset too (commit 5c5c287), so that a core reset never
+  cuts the status handshake and every event reaches STATUS once, within
+  16 fabric cycles, with or without a core reset after it. The directed
+  bench `tb/status_reset_tb.sv` (249 cases, `make status-reset-test`, in
+  CI) fails on the earlier crossing (`make status-reset-test-fault`) and
+  passes on the mended one, with
   every event reported once and at most 13 fabric cycles from a dropped
   beat to the read that shows it, with or without a core reset. The bench
   drives FILL_LOST alone, not WALK_ERROR or OVERFLOW, which share the
@@ -205,8 +204,8 @@ and resets) or in the flow script:
   earlier copy alone;
 - the ECO stage gives a gate whose inputs are all tied, and that has 8 or
   more loads, the strongest usable cell of its function (commit 3e5f8fb),
-  since OpenSTA takes such a net as a constant and `repair_design` left
-  one at 0.3221 ns on run r31.
+  since OpenSTA takes such a net as a constant, so that `repair_design`
+  leaves its slew as it is.
 
 No ECO scripts or metal patches were written for the status crossing's
 mend: it was laid out in a new run. The trial ECO in `eco/trial` runs at
