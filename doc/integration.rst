@@ -5,8 +5,8 @@ Waiuku-ICP is delivered as one hard block, ``waiuku_icp``, and the SoC has
 one instance of it. This note gives what the chip level must provide and
 what it can rely on. The figures measured on the layout are collected in
 one table below, so that a later run can replace them in one place. They
-are those of run r31, a ``make signoff`` from a clean checkout whose
-build is release 1.5's (signed off by the release run on it), whose
+are those of run r32, a ``make signoff`` from a clean checkout whose
+build is release 1.6's (signed off by the release run on it), whose
 database and GDS are the ones that its sign-off read (the hand-off lists
 their SHA-256 sums).
 
@@ -57,33 +57,33 @@ these figures, which match the Liberty views.
 
 The sign-off's ``clocks`` check reads a later mean at SS, 287.5 ps on
 ``clk_core``, 179.1 ps on ``clk_fab`` and 185.2 ps on ``clk_noc`` for run
-r31, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC and
+r32, because it includes the ``BUFx2_ASAP7_75t_R`` driver of the SDC and
 averages the port registers alone. The project's figures script judges
 the specification's 80 ps skew and 350 ps insertion limits on each sink's
 late arrival, with that driver at the port and the constraints' 5% late
-derate: 60.1 ps and 273.8 to 333.9 ps at SS on run r31.
+derate: 60.1 ps and 273.8 to 333.9 ps at SS on run r32.
 
 ========================================= ================== ========== =====================
 Figure                                    Value              Run        Source
 ========================================= ================== ========== =====================
-clk_core insertion at SS, min/mean/max    240.3/273.4/296.1  r31        hand-off, OpenSTA
-clk_core insertion at FF, min/mean/max    151.2/173.6/191.0  r31        hand-off, OpenSTA
-clk_fab insertion at SS, min/mean/max     141.9/164.0/193.3  r31        hand-off, OpenSTA
-clk_fab insertion at FF, min/mean/max     85.3/99.7/118.3    r31        hand-off, OpenSTA
-clk_noc insertion at SS, min/mean/max     167.7/175.8/182.7  r31        hand-off, OpenSTA
-clk_noc insertion at FF, min/mean/max     118.0/125.0/130.9  r31        hand-off, OpenSTA
-port registers from their mean at SS      core 13.4,         r31        sign-off ``clocks``
+clk_core insertion at SS, min/mean/max    240.3/273.4/296.1  r32        hand-off, OpenSTA
+clk_core insertion at FF, min/mean/max    151.2/173.6/191.0  r32        hand-off, OpenSTA
+clk_fab insertion at SS, min/mean/max     141.9/164.0/193.3  r32        hand-off, OpenSTA
+clk_fab insertion at FF, min/mean/max     85.3/99.7/118.3    r32        hand-off, OpenSTA
+clk_noc insertion at SS, min/mean/max     167.7/175.8/182.7  r32        hand-off, OpenSTA
+clk_noc insertion at FF, min/mean/max     118.0/125.0/130.9  r32        hand-off, OpenSTA
+port registers from their mean at SS      core 13.4,         r32        sign-off ``clocks``
                                           fab 26.4, noc 8.1
-``fill_`` registers from their own mean   18.0               r31        figures script
-setup slack at SS, func                   +13.6              r31        sign-off
-hold slack, worst mode and corner         +4.0               r31        sign-off
-power at the workload (estimate)          62.5 mW, SRAMs     r31        sign-off ``power``
+``fill_`` registers from their own mean   18.0               r32        figures script
+setup slack at SS, func                   +13.6              r32        sign-off
+hold slack, worst mode and corner         +4.0               r32        sign-off
+power at the workload (estimate)          62.5 mW, SRAMs     r32        sign-off ``power``
                                           41.2 mW
-static IR drop, VDD (estimate)            1.01% (7.1 mV)     r31        sign-off ``ir``
-static IR drop, VSS (estimate)            0.53% (3.7 mV)     r31        sign-off ``ir``
-chip share of the 3% at the pins, VDD     1.99% (13.9 mV)    r31        3% less the block's
-chip share of the 3% at the pins, VSS     2.47% (17.3 mV)    r31        3% less the block's
-scan chains, flops per chain              core 341 to 342,   r31        scan shift on the final database
+static IR drop, VDD (estimate)            1.01% (7.1 mV)     r32        sign-off ``ir``
+static IR drop, VSS (estimate)            0.53% (3.7 mV)     r32        sign-off ``ir``
+chip share of the 3% at the pins, VDD     1.99% (13.9 mV)    r32        3% less the block's
+chip share of the 3% at the pins, VSS     2.47% (17.3 mV)    r32        3% less the block's
+scan chains, flops per chain              core 341 to 342,   r32        scan shift on the final database
                                           fab 274 to 275,
                                           noc 294
 ========================================= ================== ========== =====================
@@ -202,7 +202,7 @@ Routing over the block
   ``make check-crossings`` places the technology's default VIA67 at each of
   the 475,308 crossings and finds no pin or obstruction of the abstract on
   M6, V6 or M7 within minimum spacing of its cut or enclosures (run
-  r31's abstract, among the own checks). The via fits with no margin,
+  r32's abstract, among the own checks). The via fits with no margin,
   because its enclosures extend only along the tracks. End-of-line and
   corner spacing are not checked.
 - Every other route and every top-level cell keeps out of the block's
@@ -236,7 +236,7 @@ The block holds 65 groups of spare gates and 21 spare scan flops in its
 base layers for metal-only fixes (specification, ECO provision).
 ``doc/spare_list.txt`` gives every spare with its type, instance, place
 (centre, um) and state, and each flop's clock. It is written by ``make
-spare-list`` from the final database, at present run r31's.
+spare-list`` from the final database, at present run r32's.
 
 =============== ====== =================================================
 Type            Count  Note
@@ -287,8 +287,8 @@ spare buffer by hand, and on any fix that would need a base-layer change.
 Open items
 ----------
 
-None for integration of the base. Release 1.5 (run r31 and the release run
-on its build) is signed off, and every own check passed on r31's final
+None for integration of the base. Release 1.6 (run r32 and the release run
+on its build) is signed off, and every own check passed on r32's final
 database, the spare check and the rules check among them: all 337
 clock-trunk nets lie on M6 and M7 outside their pin windows (4,021 um on
 M6 and 3,475 um on M7), and no shape stands on or within spacing of a kept

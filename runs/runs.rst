@@ -46,6 +46,7 @@ r30    release        5cbae51   74,725       +27.4      0          +4.0    0    
 eco4   ECO sign-off   e32c45b   74,725       +27.4      0          +4.1    0         3         47,703    2,183
 r31    sign-off       5c5c287   74,388       +13.6      0          +4.0    0         0         47,703    2,159
 r31    release        3e5f8fb   74,388       +13.6      0          +4.0    0         0         47,703    2,159
+r32    release        9b579de   74,388       +13.6      0          +4.0    0         0         47,703    2,159
 ====== ============== ========= ============ ========== ========== ======= ========= ========= ========= =======
 
 "syn" marks a count of synthesized cells, and "pre" a timing run before
@@ -96,3 +97,6 @@ Run r31 is release 1.5: ``make signoff`` of 5c5c287 from a clean clone, whose si
 constant net's slew (0.3221 ns) and ``record``, then ``make signoff`` again in the same clone moved to 3e5f8fb, which
 reran the ECO stage and what follows it, with the record and release runs on its build (``r31_release.rst``). Its
 cell count is the sign-off's, and both rows have the same cell and hold-buffer counts.
+Run r32 is release 1.6: ``make signoff`` of 9b579de from a clean clone in one pass, whose design files are release
+1.5's, with the release run on its build (``r32_release.rst``). Its database, DEF and netlist are r31's byte for byte,
+and its GDS differs only in time stamps.

@@ -12,33 +12,33 @@ fabric clock and a 1.0 GHz NoC clock.
 
 ![routed block](runs/routed.png)
 
-The routed block of run r31, the build of release 1.5. The ten macros stand
+The routed block of run r32, the build of release 1.6. The ten macros stand
 in one row north of centre, with the logic in the bands north and south of
 it. The clock trunks are drawn in red over the cell outlines, the 65 spare
 gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.5 (commit 21f5b47) is the signed-off release.** Its
-build, run r31, is `make signoff` on 8 threads from a clean checkout of
-commit 5c5c287 with an empty build folder beside the locked limits. Its
-first sign-off failed `electrical` on one constant net's slew (0.3221 ns
-against 0.32). Commit 3e5f8fb mends the ECO stage, and `make signoff` in
-the same clone moved to 3e5f8fb reran the ECO stage and what follows. That
-sign-off passed 28 checks, the three goals and `rtl` among them, and
-failed only `record`, since the recorded figures were release 1.4's. It
-gave cell area 11,233.6 um2 (limit 11,300), power 62.46 mW (limit 72.0)
-and 21.27 mW outside the SRAMs (limit 22.2), setup +13.6 ps and hold
-+4.0 ps. `signoff run --record` on r31's build wrote `runs/signoff.csv` again
-(SIGNOFF PASS, 28 checks), and `signoff run signoff/waiuku_icp.toml
---release` on r31's build, from a clean clone of 21f5b47 beside the locked
-limits, gave SIGNOFF PASS with 29 checks passed, the lock, the goals and
-the record among them. Every own check passed on r31's
-final database (`make -k own-checks`, run after the sign-off, since `make
-signoff` stops when the sign-off fails). Record: `runs/r31_release.rst`.
+**Status: release 1.6 (see the releases table) is the signed-off release.**
+Its build, run r32, is `make signoff` on 8 threads from a clean checkout
+of commit 9b579de, whose design, constraint, flow and sign-off files are
+release 1.5's, with an empty build folder beside the locked limits. It
+gave SIGNOFF PASS with 29 checks passed, the three goals, `rtl` and
+`record` among them: cell area 11,233.6 um2 (limit 11,300), power
+62.46 mW (limit 72.0) and 21.27 mW outside the SRAMs (limit 22.2), setup
++13.6 ps and hold +4.0 ps. Every own check passed on r32's final
+database. Its database, DEF and netlist are those of run r31, release
+1.5's build, byte for byte, and its GDS differs only in time stamps.
+`signoff run signoff/waiuku_icp.toml --release` on r32's build, from a
+clean clone of the release commit beside the locked limits, is its
+release run. Record: `runs/r32_release.rst`.
 
-Release 1.5 mends the status crossing, so that an event that has reached
-the fabric is not sent again after a core reset; see the changes below.
+Release 1.6 changes documents alone; see the changes below.
+
+Release 1.5 (commit 21f5b47) was signed off by run r31, `make signoff` of
+commit 5c5c287 and then of 3e5f8fb from the ECO stage on in the same
+clone, and by its record and release runs (SIGNOFF PASS, 29 checks;
+`runs/r31_release.rst`).
 
 Release 1.4 (commit 26b25c5) was signed off by run r30, `make signoff` of
 commit 5cbae51 from a clean checkout, and by its record and release runs
@@ -69,7 +69,7 @@ Release 1.2 (commit ce6f11b) was signed off by run r26 and its release run
 (`runs/r26_release.rst`), release 1.1 (commit 7239ee4) by run r24 and its
 release run, and release 1.0 (commit f2fa1ea) by run r15 and its release
 run; run r20 built f2fa1ea again from a clean clone with r15's figures.
-None of these commits changed, and none was built again for release 1.5.
+None of these commits changed, and none was built again for release 1.6.
 
 ## Releases
 
@@ -81,6 +81,7 @@ None of these commits changed, and none was built again for release 1.5.
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
 | 1.4 | 26b25c5 | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
 | 1.5 | 21f5b47 | r31 (`make signoff` of 5c5c287 from a clean checkout, then of 3e5f8fb in the same clone from the ECO stage), with the record and release runs on r31's build | SIGNOFF PASS; 143.51 points/us; setup +13.6 ps, hold +4.0 ps; cell area 11,233.6 um2; power 62.46 mW (21.27 mW outside the SRAMs); clk_core late-arrival skew 60.1 ps, insertion 273.8 to 333.9 ps; 74,388 cells at sign-off; 2,159 hold buffers | see below |
+| 1.6 | this release's commit (see the status above) | r32 (`make signoff` of 9b579de, whose design files 1.6 keeps, from a clean checkout in one pass), with the release run on r32's build | SIGNOFF PASS; the same figures as 1.5: run r32's database, DEF and netlist are r31's byte for byte | documents alone; see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -211,6 +212,18 @@ No ECO scripts or metal patches were written for the status crossing's
 mend: it was laid out in a new run. The trial ECO in `eco/trial` runs at
 commit 26b25c5, on release 1.4's build.
 
+Release 1.6 changes documents alone (commit 3380f22); the RTL, the
+constraints, the flow and the sign-off configuration are release 1.5's:
+
+- the interface note (Pose per pass, and CTRL under Software access)
+  covers a pass head that already waits at the transform when KEEP_POSE 1
+  is written: it is taken with the active pose once the CTRL value
+  applies, 8 or more core cycles after the write's data phase;
+- the integration notes' figures are the current run's alone, and the
+  sign-off's clock means at SS are given for that run;
+- the release lists above say what each release changes and why; the
+  accounts of the failures stay in the commit messages and run records.
+
 **RTL freeze.** The outline is frozen: the die is 311.04 um wide and
 156.60 um high (core 308.88 x 154.44 um), and the floorplan takes it from
 its settings. The RTL changed after the freeze for the WALK_LIMIT
@@ -223,13 +236,13 @@ release 1.3 changed no RTL (the trial ECO's change is a patch in
 `eco/trial` that main's RTL does not take). Release 1.4 changed one term of
 the AHB-Lite slave, for the ERROR response across a fabric reset
 (specification, Clocks and resets). Release 1.5 changed the status
-crossing, for STATUS events across a core reset (same section).
+crossing, for STATUS events across a core reset (same section). Release 1.6 changed no RTL.
 
 ## Targets and results
 
-All figures are from run r31 (release 1.5, `runs/r31_release.rst`) unless
-the row says otherwise; 1.4's figure (run r30) follows in brackets where
-1.5 changed it.
+All figures are from run r32 (release 1.6, `runs/r32_release.rst`), whose
+database is run r31's (release 1.5), unless the row says otherwise; 1.4's
+figure (run r30) follows in brackets where 1.5 changed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -258,7 +271,7 @@ the row says otherwise; 1.4's figure (run r30) follows in brackets where
 | Power at the workload | at most 72.0 mW | 62.46 mW (estimate, SRAMs 41.19 mW; 1.4: 62.53 mW) | sign-off |
 | Power outside the SRAMs (`power_mw - macro_power_mw`) | at most 22.2 mW | 21.27 mW (1.4: 21.34 mW) | sign-off |
 | Cell area at sign-off (`cell_area_um2`) | at most 11,300 um2 | 11,233.6 um2 (1.4: 11,280.7) | sign-off |
-| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met, and not run on release 1.5's base: run eco4 on release 1.4's base kept the base layers (`frozen` 14 of 14, excepting only the three spare flops taken into use, V6 to M9 unchanged) and passed `rtl`, `equiv` and `slack`, and failed `electrical` (slew 0.345 ns on one spare gate's input), `routing` and `drc` (corner spacing on M2 and M3), `goals` (`cells_added` and `cells_removed` 3 each, the three flops renamed after their registers, with masters and sites kept) and `record` (`runs/eco_trial_1_4.rst`) | trial's sign-off |
+| Trial ECO, metal only | SIGNOFF PASS with the base layers kept | not met, and not run on the base of releases 1.5 and 1.6: run eco4 on release 1.4's base kept the base layers (`frozen` 14 of 14, excepting only the three spare flops taken into use, V6 to M9 unchanged) and passed `rtl`, `equiv` and `slack`, and failed `electrical` (slew 0.345 ns on one spare gate's input), `routing` and `drc` (corner spacing on M2 and M3), `goals` (`cells_added` and `cells_removed` 3 each, the three flops renamed after their registers, with masters and sites kept) and `record` (`runs/eco_trial_1_4.rst`) | trial's sign-off |
 
 The insertion delay of this table and the one in the integration notes
 are measured on different bases. The figures script, which judges the
@@ -339,7 +352,8 @@ beside it for its first six minutes. A dry run of commit 1a59dbd, which
 adds the directed bench of STATUS events, passed in 1,644 s (27 min 24 s)
 while run r31 used 8 threads beside it, and one of commit 21f5b47
 (release 1.5 with its records) in 1,356 s (22 min 36 s), with the release
-run beside it.
+run beside it. A dry run of commit 3380f22 (the documents of release 1.6)
+passed in 1,476 s (24 min 36 s) while run r32 used 8 threads beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
