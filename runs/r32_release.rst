@@ -59,8 +59,17 @@ so ``runs/signoff.csv`` (written on r31's build) was not written again. The muta
 the same four survivors as release 1.5's (8, 90, 94 and 104).
 
 The release run, ``signoff run signoff/waiuku_icp.toml --release -j 8`` on
-r32's build from a clean clone of the release commit beside the locked
-limits, is recorded in the README and in ``runs.rst``.
+r32's build from a clean clone of commit 118490e (which adds this record)
+beside the locked limits, gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS waiuku_icp: 29 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults
+
+Release 1.6 is commit 118490e. A CI dry run of 118490e with an empty
+HOME passed in 1,413 s beside it.
 
 Figures
 -------

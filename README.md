@@ -19,7 +19,7 @@ gate groups in blue and the 21 spare flops in orange. `make pictures`
 draws this picture and `runs/clock_tree.png`, the trunks over the macros
 alone.
 
-**Status: release 1.6 (see the releases table) is the signed-off release.**
+**Status: release 1.6 (commit 118490e) is the signed-off release.**
 Its build, run r32, is `make signoff` on 8 threads from a clean checkout
 of commit 9b579de, whose design, constraint, flow and sign-off files are
 release 1.5's, with an empty build folder beside the locked limits. It
@@ -30,8 +30,9 @@ gave SIGNOFF PASS with 29 checks passed, the three goals, `rtl` and
 database. Its database, DEF and netlist are those of run r31, release
 1.5's build, byte for byte, and its GDS differs only in time stamps.
 `signoff run signoff/waiuku_icp.toml --release` on r32's build, from a
-clean clone of the release commit beside the locked limits, is its
-release run. Record: `runs/r32_release.rst`.
+clean clone of 118490e beside the locked limits, gave SIGNOFF PASS with
+29 checks passed, the lock, the goals and the record among them. Record:
+`runs/r32_release.rst`.
 
 Release 1.6 changes documents alone; see the changes below.
 
@@ -81,7 +82,7 @@ None of these commits changed, and none was built again for release 1.6.
 | 1.3 | e4f5958 | r27 (`make signoff` of c0aa524 from a clean checkout; see above), with the release run on r27's build | SIGNOFF PASS; 143.51 points/us; setup +24.0 ps, hold +3.9 ps; cell area 11,253.4 um2; power 62.48 mW (21.29 mW outside the SRAMs); 952 spare cells (75.9 um2, 0.026 mW); 74,653 cells at sign-off; 2,204 hold buffers; trial ECO not signed off (run eco1: 25 checks passed, 5 failed) | see below |
 | 1.4 | 26b25c5 | r30 (`make signoff` of 5cbae51 from a clean checkout), with the record and release runs on r30's build | SIGNOFF PASS; 143.51 points/us; setup +27.4 ps, hold +4.0 ps; cell area 11,280.7 um2; power 62.53 mW (21.34 mW outside the SRAMs); clk_core late-arrival skew 62.6 ps, insertion 274.7 to 337.3 ps; 74,725 cells at sign-off; 2,183 hold buffers; trial ECO not signed off | see below |
 | 1.5 | 21f5b47 | r31 (`make signoff` of 5c5c287 from a clean checkout, then of 3e5f8fb in the same clone from the ECO stage), with the record and release runs on r31's build | SIGNOFF PASS; 143.51 points/us; setup +13.6 ps, hold +4.0 ps; cell area 11,233.6 um2; power 62.46 mW (21.27 mW outside the SRAMs); clk_core late-arrival skew 60.1 ps, insertion 273.8 to 333.9 ps; 74,388 cells at sign-off; 2,159 hold buffers | see below |
-| 1.6 | this release's commit (see the status above) | r32 (`make signoff` of 9b579de, whose design files 1.6 keeps, from a clean checkout in one pass), with the release run on r32's build | SIGNOFF PASS; the same figures as 1.5: run r32's database, DEF and netlist are r31's byte for byte | documents alone; see below |
+| 1.6 | 118490e | r32 (`make signoff` of 9b579de, whose design files 1.6 keeps, from a clean checkout in one pass), with the release run on r32's build | SIGNOFF PASS; the same figures as 1.5: run r32's database, DEF and netlist are r31's byte for byte | documents alone; see below |
 
 Release 1.1 changes, each with its reason in the specification (Power,
 Accumulator, Clocking) and its case in the design review (Release 1.1
@@ -353,7 +354,9 @@ adds the directed bench of STATUS events, passed in 1,644 s (27 min 24 s)
 while run r31 used 8 threads beside it, and one of commit 21f5b47
 (release 1.5 with its records) in 1,356 s (22 min 36 s), with the release
 run beside it. A dry run of commit 3380f22 (the documents of release 1.6)
-passed in 1,476 s (24 min 36 s) while run r32 used 8 threads beside it.
+passed in 1,476 s (24 min 36 s) while run r32 used 8 threads beside it,
+and one of commit 118490e (release 1.6 with its records) in 1,413 s
+(23 min 33 s), with the release run beside it.
 
 `make signoff` builds the block to GDS and the hand-off at 8 threads,
 runs the whole `signoff run`, and then the project's own checks on the final
